@@ -1,0 +1,574 @@
+vyborg-crx design specification
+===============================
+
+vyborg-crx is the carrier resampling crossbar of the DAS head-end ASIC. Two
+fronthaul links each bring four band-wide IQ streams. Eight routes store one
+stream each in a two-port SRAM on the link clock, and a rate-tracking loop per
+route reads it back on core_clk at the local air rate. One shared Farrow
+interpolator computes every route's sample, and a gain-and-sum crossbar folds
+the eight routes into four composite streams that leave on a TDM bus on
+air_clk. The block is one flat level, ``vyborg_crx``, in IHP SG13G2 at 133 MHz.
+
+This document is the specification that the RTL, the reference model and the
+testbench are written from. What is visible at the ports and registers is
+given in the interface specification (doc/interface.rst); this document gives
+the behaviour behind them, cycle by cycle where the output depends on it.
+
+Data flow
+---------
+
+Route r takes link A for r = 0 to 3 and link B for r = 4 to 7. Its stream ID
+(0 to 3) and its delay D are register fields. A sample is one 32-bit word with
+the signed 16-bit I part in bits 31:16 and the signed 16-bit Q part in bits
+15:0.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - contents
+   * - ``crx_fh_rx`` (two)
+     - fha_clk, fhb_clk
+     - input registers, stream match, write pointers of four routes
+   * - ``crx_route_fifo`` (eight)
+     - link clock, core_clk
+     - one SRAM (port A writes, port B reads), read register, write pointer
+       synchronizer
+   * - ``crx_rate_loop``
+     - core_clk
+     - round sequencer, route state, fill-level detector, PI filter, phase
+       accumulator and read pointer of eight routes, time-shared
+   * - ``crx_history`` (two)
+     - core_clk
+     - the last FARROW_ORDER + 1 samples of four routes and a 4:1 route select
+   * - ``crx_farrow``
+     - core_clk
+     - Lagrange interpolator of order FARROW_ORDER, I and Q, saturated to
+       16 bits
+   * - ``crx_xbar``
+     - core_clk
+     - 4 x 8 real gains, four complex accumulators, rounding and saturation
+   * - ``crx_out_fifo``
+     - core_clk, air_clk
+     - four frames of four words in flops, 3-bit Gray frame pointers
+   * - ``crx_air_tx``
+     - air_clk
+     - tick, TDM sequencing, frame strobe, output registers
+   * - ``crx_regs``
+     - cfg_clk
+     - AXI4-Lite slave and the register file
+   * - ``crx_clock_monitor`` (three)
+     - core_clk
+     - loss-of-clock detectors for fha_clk, fhb_clk and air_clk
+   * - ``crx_reset_ctrl``
+     - all
+     - clock muxes, reset synchronizers, core reset replicas, air hold
+
+Every cell instance of the RTL sits behind a wrapper: ``crx_sram_2p``
+(RM_IHPSG13_2P_256x32_c2_bm_bist), ``crx_clock_gate`` (sg13g2_slgcp_1),
+``crx_clock_mux`` (sg13g2_mux2_2), ``crx_sync`` (two flops) and
+``crx_reset_sync``.
+
+Rates
+~~~~~
+
+The air sample rate is 15.36 Msps, one air sample every 65.104 ns. The air
+side sends a tick every four air_clk cycles, and each tick starts a round of
+eight slots, one core cycle per route. A round therefore takes 8 of the 8.6575
+core cycles of an air sample, and the interpolator computes 8 x 15.36 =
+122.88 Msps of the 133 available. Each link delivers one word per stream every
+eight link cycles, the same 65.104 ns when the source and air timing agree.
+
+Fronthaul receive
+-----------------
+
+Each receiver samples its port (data, stream ID, valid and strobe) into input
+registers on every link clock edge. A word is stored for route r when it is
+valid, its stream ID equals the route's active stream ID, the route is enabled
+in the link domain, and the link has seen a strobe since its reset. The word
+that carries the strobe is itself stored, so the first stored word of a route
+on stream 0 is a strobe word.
+
+Link pipeline, for a word sampled into the input registers at link edge l:
+
+* In the cycle after edge l the match is evaluated. At edge l + 1 the write
+  enable, the word and the route's current write pointer (as the SRAM
+  address) are registered, and the route's 9-bit write pointer steps by one.
+* At edge l + 2 the SRAM writes the word, and the Gray code of the stepped
+  write pointer is registered. This Gray register is what crosses to core_clk.
+
+The route enable crosses from cfg_clk through a two-flop synchronizer. The
+active stream ID is held in the cfg_clk domain and changes only when software
+enables a route (see the interface specification). The link domain loads it
+in the cycle in which its synchronized enable rises, and uses it from the
+next cycle, in which the delayed enable is high. A link reset clears the
+synchronized enable, so the link loads the active stream ID again after every
+link reset. The stream ID is therefore data qualified by the enable: it is
+stable for the whole time in which the link can load it.
+
+The write pointers and the Gray registers count from zero after a link reset
+and are not changed by a route enable.
+
+Route FIFO
+----------
+
+Each route writes its own 256 x 32 SRAM as a circular delay buffer, because
+the fronthaul has no backpressure. The address is the low eight bits of the
+9-bit pointer. The ninth bit lets the core tell a full buffer from an empty
+one.
+
+The Gray write pointer passes a two-flop synchronizer on core_clk and is
+converted to binary. We call this value w (the synchronized write count). A
+value registered on one clock is seen after the second rising edge of the
+other clock, so w changes in the core cycle that follows the second core edge
+after the link edge l + 2.
+
+A read request from the rate loop drives port B for one cycle. The SRAM
+captures it at the end of that cycle, and the read register beside the pins
+takes the data at the end of the next cycle. In the cycle after that the read
+register holds the new sample and its valid flag is high.
+
+Round schedule
+--------------
+
+The tick is a toggle in the air domain. Its synchronized copy on core_clk is
+compared with its value in the previous cycle, and the tick is seen in the
+core cycle T in which they differ. The round's slot 0 is cycle T + 1 if no
+round is in progress. Otherwise a single pending tick is kept and the round
+starts right after slot 7 of the current one. Synchronized ticks come 7 to 10
+core cycles apart and 8.66 on average, so one pending tick is enough. A tick
+that is seen while one is already pending is dropped.
+
+While the air hold is asserted (see Clocks and resets), ticks are ignored and
+a pending tick is cleared. A round in progress completes, but its frame is not
+written.
+
+In the following, a round starts at cycle R, and slot r is cycle S = R + r.
+
+Route state
+-----------
+
+Each route has a state, and its transitions take place only in its own slot,
+with the inputs as they stand in that cycle. Two flags per route remember
+events that can come between slots: down_seen is set in every cycle in which
+the route's link is declared lost, and reacquire is set in every cycle in
+which the air hold is asserted. Both are cleared in the route's slot.
+
+The states are IDLE, DOWN, SETTLE1, SETTLE2, WAIT and RUN. In slot r the first
+rule that applies is taken:
+
+#. Route disabled (CONTROL bit r is 0): go to IDLE, and clear the integrator
+   and the frequency word.
+#. Link declared lost: go to DOWN.
+#. IDLE, or down_seen set: go to SETTLE1. This is a newly enabled route or a
+   link that has come back.
+#. SETTLE1: go to SETTLE2.
+#. SETTLE2: go to WAIT, and take the base, base = w.
+#. WAIT: if (w - base) mod 512 is at least the route's DELAY field, start (see
+   below). Otherwise stay.
+#. RUN with reacquire set: start.
+#. RUN with the fill out of range (fill < 4 or fill > 252, with fill defined
+   below): start, and raise the route's fault pulse.
+#. RUN otherwise: a normal round.
+
+The two settle slots make the base wait for at least nine core cycles after
+the event, which is longer than the link's enable synchronizer plus the write
+pointer's way back. Words of an old stream, and samples written before a link
+reset, are therefore never counted towards the D samples that a start needs.
+
+A start sets the read pointer to rd = (w - D) mod 512, loads the accumulator's
+fraction from the elapsed count (frac = e16 x 65536, see below), takes D as the
+route's active delay, clears the mute count m, and enters RUN. It reads no
+sample in that slot. The integrator and frequency word are kept, so only the
+phase is acquired again after a clock stop.
+
+A normal round increments m up to 8. The route contributes to the crossbar
+(it is live) in a normal round in which m was already 8 at the start of the
+slot, so a route is muted for its first eight normal rounds after a start,
+while its history fills. The route's running status is RUN with m = 8.
+
+Rate loop
+---------
+
+Elapsed count
+~~~~~~~~~~~~~
+
+For each route, e is the number of core cycles since w last changed: e = 0 in a
+cycle in which w differs from its value in the previous cycle, and otherwise e
+is one more than in the previous cycle, saturating at 8. The elapsed fraction
+is e16 = 7570 x e, in units of 2^-16 sample, because one sample lasts 8.6575
+core cycles and 65536 / 8.6575 = 7570.
+
+Detector and PI filter
+~~~~~~~~~~~~~~~~~~~~~~
+
+In a normal round the loop uses w and e as they stand in cycle S, and the
+route's read pointer rd, fraction frac, active delay D, integrator integ and
+frequency word freq as they stand before the slot. The fill is
+fill = (w - rd) mod 512. The phase error, in units of 2^-16 sample, is::
+
+    err = (fill - D) * 65536 + e16 - floor(frac / 65536)
+
+This is the write position (w + e) less the read position (rd + frac) less D,
+so it is zero when the route reads exactly D samples behind the writer, and
+the start rule above makes it zero at a start. With E = err * 65536 (units of
+2^-32 sample), kp = LOOP.KP_SHIFT and ki = LOOP.KI_SHIFT, the filter computes::
+
+    p          = floor(E / 2^kp)
+    integ_new  = sat32(integ + floor(E / 2^ki))
+    freq_new   = sat32(p + integ_new)
+
+where sat32 clamps to -2^31 .. 2^31 - 1. integ and freq take the new values at
+the end of the round's pipeline, before the route's next slot. The defaults
+are kp = 6 and ki = 13. The loop then has a time constant of 64 rounds
+(4.2 us) and a damping factor of 2^(ki/2 - kp) / 2 = 0.71.
+
+Phase accumulator
+~~~~~~~~~~~~~~~~~
+
+In the same normal round, with the freq value from before the slot::
+
+    s        = frac + freq          (frac unsigned, freq signed)
+    carry    = floor(s / 2^32)      (-1, 0 or 1)
+    frac_new = s mod 2^32
+    advance  = 1 + carry            (0, 1 or 2)
+    mu       = floor(frac_new / 65536)
+
+The increment is one sample plus a signed 32-bit fraction. A source up to
+100 ppm fast makes freq about +429,500, so once in about 10,000 rounds the
+route advances by 2. A slow source makes it advance by 0 as often. The route
+reads advance samples at rd, rd + 1, and then rd_new = (rd + advance) mod 512.
+
+This is the loop's one-cycle path: the 8:1 route select, the 32-bit add with
+its carry-out and the next cycle's read select.
+
+Pipeline timing
+~~~~~~~~~~~~~~~
+
+The output depends on the cycle in which each value is used, so the pipeline
+below is part of the specification. Cycles are counted from the slot S of
+route r, and N is FARROW_ORDER.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - what happens
+   * - S
+     - route r's w, e and state are selected (8:1)
+   * - S + 1
+     - phase add, carry, error, state transition; the read request is
+       registered at the end of the cycle
+   * - S + 2
+     - first read on port B
+   * - S + 3
+     - second read on port B, if advance = 2
+   * - S + 4
+     - first sample in the read register; the history shifts at the end of
+       the cycle
+   * - S + 5
+     - second sample in the read register; the history shifts again
+   * - S + 6
+     - the history select (4:1 in each band, 2:1 between the bands) with mu;
+       registered at the end of the cycle as the Farrow's input
+   * - S + 7 to S + 2N + 10
+     - Farrow: two cycles of coefficients, two per Horner step, one of
+       scaling, one of rounding and saturation
+   * - S + 2N + 11
+     - the crossbar reads the route's four gains and starts the multiply
+   * - S + 2N + 13
+     - the products are added into the four composite accumulators
+   * - R + 2N + 21
+     - route 7's sums are rounded and saturated, and the frame is written at
+       the end of this cycle
+
+From the first read (R + 2) to the frame write (end of R + 2N + 21) there are
+2N + 20 cycles: 26 at order 3 and 28 at order 4, inside the 28 cycles that
+keep the latency programmable in whole samples.
+
+History and Farrow interpolator
+-------------------------------
+
+Each route's history holds its last N + 1 read samples. h0 is the newest and
+hN the oldest. Every read shifts one sample in. After the reads of a normal
+round h0 is the sample at rd_new - 1.
+
+The interpolator is a Lagrange polynomial through N + 1 points at positions
+-1 to N - 1, with x(m) = h(N - 1 - m), evaluated at mu / 65536 between x(0) and
+x(1). The same arithmetic is applied to I and to Q. In integer form, with the
+matrix A and divisor Den for each order::
+
+    C(k) = sum over m of A[k][m] * x(m)          k = 0 .. N, m = -1 .. N - 1
+
+    acc  = C(N)
+    acc  = floor(acc * mu / 65536) + C(k)        for k = N - 1 down to 0
+    y    = sat16(floor((acc * K + 65536) / 131072))
+
+where sat16 clamps to -32768 .. 32767. Every intermediate value is held at
+full width, so no step wraps.
+
+.. list-table:: Coefficients (rows k = 0 .. N, columns m = -1 .. N - 1)
+   :header-rows: 1
+
+   * - order
+     - Den
+     - K = round(2^17 / Den)
+     - A
+   * - 2
+     - 2
+     - 65536
+     - [0 2 0], [-1 0 1], [1 -2 1]
+   * - 3
+     - 6
+     - 21845
+     - [0 6 0 0], [-2 -3 6 -1], [3 -6 3 0], [-1 3 -3 1]
+   * - 4
+     - 24
+     - 5461
+     - [0 24 0 0 0], [-6 -20 36 -12 2], [11 -20 6 4 -1],
+       [-6 20 -24 12 -2], [1 -4 6 -4 1]
+
+A cubic can exceed the input range. At mu = 0.5 its weights are -1/16, 9/16,
+9/16 and -1/16, so the I samples -32768, 32767, 32767, -32768 give 40,959,
+which a plain 16-bit rounding would wrap to -24,577. With the formulas above
+the unsaturated value at mu = 32768 is 40,958, and the output is 32767.
+
+Crossbar
+--------
+
+Each route sample y(r) is multiplied by the four gains g(k, r) of composite
+k = 0 to 3, each a signed 16-bit value with 14 fractional bits (0x4000 is 1.0).
+A route that is not live contributes zero. For each composite and each part::
+
+    S(k) = sum over r of g(k, r) * y(r)
+    out(k) = sat16(floor((S(k) + 8192) / 16384))
+
+The sum is exact. The gain of route r is read in cycle S + 2N + 11 of its
+slot, so a gain written during a round applies to that round's routes whose
+multiply starts after the register has changed (see the interface
+specification for the cycle in which a write lands).
+
+Output FIFO and TDM bus
+----------------------
+
+The output FIFO holds four frames of four words in flops. The core side writes
+one frame (composites 0 to 3) per round, at the end of cycle R + 2N + 21,
+unless the air hold is asserted in that cycle. Both pointers count frames with
+a 3-bit Gray code. While the air hold is asserted the write pointer is held at
+zero, and the air reset clears the read pointer.
+
+The air side counts air_clk cycles in a 2-bit word counter that starts at 3
+after the air reset. At every edge at which the counter steps from 3 to 0 the
+tick toggles. The first tick (tick 0) is at the first edge after the air reset
+ends, and tick k is 4k air cycles later. At tick k, for k = 5 and later, the
+air side takes the oldest frame from the FIFO if it is not empty. It then
+sends the frame's four words in the four air cycles that follow the edge of
+the tick, composite 0 first::
+
+    air cycle after tick k   0      1      2      3
+    tdm_sid                  0      1      2      3
+    tdm_frame                1      0      0      0
+    tdm_valid                1      1      1      1
+    tdm_data                 out(0) out(1) out(2) out(3)
+
+If no frame is taken at a tick, all four outputs are zero for those four
+cycles. The round started by tick k writes its frame about 250 ns later,
+and the frame is sent at tick k + 5 (325.5 ns after tick k), so the FIFO holds
+at most two frames and never fills. It has no full flag for this reason.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - stops
+   * - core_clk
+     - 7.52 ns
+     - chip clock generator
+     - never
+   * - cfg_clk
+     - 15.04 ns
+     - same source, half rate, rising edges aligned with core_clk
+     - never
+   * - fha_clk, fhb_clk
+     - 8.14 ns
+     - each link's SerDes
+     - on loss of signal
+   * - air_clk
+     - 16.28 ns
+     - converter reference
+     - during a converter retune
+   * - scan_clk
+     - 40 ns
+     - tester
+     - test only
+
+core_clk and cfg_clk are timed together, so the core reads the register file
+directly. The other pairs are asynchronous. Every crossing between them is a
+Gray pointer or a level through ``crx_sync``, or data qualified by one.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - scheme
+   * - route write pointers
+     - fha_clk, fhb_clk
+     - core_clk
+     - 9-bit Gray, two flops
+   * - route enables
+     - cfg_clk
+     - fha_clk, fhb_clk
+     - level, two flops
+   * - active stream IDs
+     - cfg_clk
+     - fha_clk, fhb_clk
+     - data qualified by the synchronized enable
+   * - tick toggle
+     - air_clk
+     - core_clk
+     - toggle, two flops
+   * - output write pointer
+     - core_clk
+     - air_clk
+     - 3-bit Gray, two flops
+   * - output FIFO frames
+     - core_clk
+     - air_clk
+     - data qualified by the write pointer
+   * - monitor toggles
+     - fha_clk, fhb_clk, air_clk
+     - core_clk
+     - toggle, two flops
+   * - domain resets
+     - rst_n, clock monitors
+     - each domain
+     - asynchronous assertion, release through ``crx_reset_sync``
+
+Clock monitors
+~~~~~~~~~~~~~~
+
+Each monitor toggles a flop on every edge of the watched clock. That flop is
+reset through its own ``crx_reset_sync`` on the watched clock, driven by rst_n
+alone, so it keeps running while its domain is held in reset. Its synchronized
+copy is compared on core_clk with its value in the previous cycle. A gap count
+g counts the cycles without a change, saturating at 6 (g = 0 in a cycle with a
+change). The clock is declared lost at the end of the cycle in which g reaches
+6. While it is lost, each change increments a count b, and a cycle in which g
+reaches 6 clears b. The clock is declared back at the end of the cycle in
+which b reaches 64, and b is cleared. The monitor starts in the lost state
+after the core reset, so each watched domain leaves reset only after 64 clean
+edges.
+
+A stop that the monitor does not see is shorter than 6 core cycles (45 ns,
+less than one air sample), and moves no route by a whole sample. A link clock
+running at 122.88 MHz is declared back after 64 edges, about 0.52 us after it
+returns, and air_clk after 1.04 us.
+
+Resets
+~~~~~~
+
+There is one chip reset input, rst_n, asynchronous and active low. Each domain
+has its own reset, asserted asynchronously and released by a
+``crx_reset_sync`` in that domain on the second edge of its clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain reset
+     - asserted by
+     - what it clears
+   * - core
+     - rst_n
+     - rate loop, route states, monitors, output FIFO write side, pipeline
+       valid flags
+   * - cfg
+     - rst_n
+     - register file and AXI port
+   * - fha, fhb
+     - rst_n, or the link's clock declared lost
+     - the link's input registers, enables, stream IDs, write pointers and
+       strobe flag
+   * - air
+     - rst_n, or the air hold
+     - word counter, tick, prime count, output FIFO read side, TDM registers
+
+The core reset leaves its synchronizer near the core_clk pin and drives four
+replicated reset registers, one per floorplan region: the rate loop, monitors
+and output FIFO (0), the Farrow and crossbar (1), band A (2) and band B (3).
+Each replica then drives its region through a local buffer tree, so that the
+release meets recovery in one cycle and its arrival spread stays within 1.0 ns.
+
+The core and cfg resets come only from rst_n and are never asserted alone. A
+link or air reset is asserted alone when that clock stops:
+
+* On a link loss the link's four routes go to DOWN in their next slot and are
+  muted. The link domain is held in reset, so it stores nothing. When the
+  clock is declared back the link reset is released, the link waits for a
+  strobe, and each route settles, waits for D new samples and starts again.
+* On an air loss the air hold is asserted. The air hold is a core_clk
+  register: it is high in the cycle after any cycle in which air_clk is
+  declared lost, and for four more cycles after the last such cycle. While it
+  is high, ticks are ignored, the output FIFO takes no writes and its write
+  pointer is held at zero, and the air domain is held in reset. When it falls,
+  every running route has its reacquire flag set and starts again in its next
+  slot, from the samples that its link kept writing. The air reset is then
+  released, and the first tick comes on the air side's first edge after that.
+
+No port accepts a transfer while its domain is in reset: the AXI ready outputs
+are low during the cfg reset, a link ignores its port during its reset, and
+the TDM outputs are zero during the air reset.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+rst_n must stay low for at least 40 ns, two periods of the slowest functional
+clock (air_clk), so that every reset synchronizer and monitor toggle sees it
+while its clock runs. All state that the outputs depend on is cleared
+asynchronously. Pipeline data registers without a reset (history, read
+registers, Farrow and crossbar data, FIFO words) are never used before a valid
+or live flag that the reset clears has been set again.
+
+A link or air reset caused by a stop lasts at least as long as the monitor
+takes to declare the clock back, 64 edges of that clock.
+
+Restart behaviour
+~~~~~~~~~~~~~~~~~
+
+A route on a stopped link relocks when it is running again (STATUS bit set).
+From the clock's return this takes the monitor's 64 edges, two settle slots,
+D new samples and eight muted rounds: about 9.5 us at D = 128 and 16.7 us at
+D = 240. The latency after the restart is D samples plus the fixed pipeline,
+so it is within one air sample of the latency before the stop. Routes on the
+other link are not affected by a link stop. An air stop restarts every route
+from its own data.
+
+Test mode
+---------
+
+In shift mode test_mode = 1 selects scan_clk at each domain's
+``crx_clock_mux``, scan_en = 1 opens every clock gate and shifts, and every
+reset is held off through a bypass (an OR with test_mode) at the output of its
+synchronizer. For the core reset the bypass acts at each replica's output,
+because the replicas are scan flops themselves and would otherwise clear a
+whole region when a 0 is shifted through them. There are ten chains, each
+inside one clock tree, so no lockup latch is needed: six in core_clk and one
+each in cfg_clk, fha_clk, fhb_clk and air_clk. No chain ends on a
+synchronizer's first stage. The scan ports are declared in the RTL, and
+scan_out is tied low until the chains are stitched after synthesis.
+
+The clock gates sit on each route's loop state and history, which load once
+per round, and on the register file.
+
+Sizing
+------
+
+The sizing parameter is FARROW_ORDER, 2 to 4. The throughput does not depend
+on it.

@@ -1,0 +1,27 @@
+// Two-stage synchronizer for a level or a Gray-coded bus
+module crx_sync #(
+    parameter WIDTH = 1,
+    parameter RESET_VALUE = 0
+) (
+    input  wire             clk,
+    input  wire             rst_n,
+    input  wire [WIDTH-1:0] d,
+    output wire [WIDTH-1:0] q
+);
+
+    reg [WIDTH-1:0] stage1;
+    reg [WIDTH-1:0] stage2;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage1 <= RESET_VALUE[WIDTH-1:0];
+            stage2 <= RESET_VALUE[WIDTH-1:0];
+        end else begin
+            stage1 <= d;
+            stage2 <= stage1;
+        end
+    end
+
+    assign q = stage2;
+
+endmodule
