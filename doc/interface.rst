@@ -134,8 +134,8 @@ A link sends four streams. At each source sample instant it sends the word of
 stream 0 with fh*_strobe high, then the words of streams 1 to 3, each with its
 valid high, within the eight link cycles of one sample period. The order of
 streams 1 to 3 and the cycles between words are free. A word with valid low is
-ignored. Words are taken only after a strobe has been seen since the link's
-reset, starting with the strobe word. Two routes may take the same stream.
+ignored, and so is its strobe. Words are taken only after a valid word with
+the strobe has been seen since the link's reset, starting with that word. Two routes may take the same stream.
 Each then stores every word of it and runs its own loop and delay.
 
 Composite output
@@ -160,8 +160,8 @@ high when no address is held and no response is pending, and WREADY likewise
 for data. The write takes place at the cfg_clk edge at which the later of the
 two handshakes completes (both may complete at the same edge). At that edge
 BVALID rises with BRESP, and both ready outputs fall. They rise again at the
-edge after the response handshake (BVALID and BREADY). WSTRB selects the byte
-lanes that are written.
+edge at which the response handshake (BVALID and BREADY) completes, which is
+also where BVALID falls. WSTRB selects the byte lanes that are written.
 
 Reads. ARREADY is high when no read response is pending. At the edge of the
 address handshake RDATA and RRESP take the register's value as it stood before

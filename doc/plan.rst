@@ -86,7 +86,8 @@ Fronthaul receive
 Each receiver samples its port (data, stream ID, valid and strobe) into input
 registers on every link clock edge. A word is stored for route r when it is
 valid, its stream ID equals the route's active stream ID, the route is enabled
-in the link domain, and the link has seen a strobe since its reset. The word
+in the link domain, and the link has taken a valid word with the strobe since
+its reset. The word
 that carries the strobe is itself stored, so the first stored word of a route
 on stream 0 is a strobe word.
 
@@ -153,7 +154,9 @@ Each route has a state, and its transitions take place only in its own slot,
 with the inputs as they stand in that cycle. Two flags per route remember
 events that can come between slots: down_seen is set in every cycle in which
 the route's link is declared lost, and reacquire is set in every cycle in
-which the air hold is asserted. Both are cleared in the route's slot.
+which the air hold is asserted. Both are cleared in the route's slot, and a
+flag that is set and cleared in the same cycle stays set, so that a route that
+goes to DOWN in the last lost cycle still settles again.
 
 The states are IDLE, DOWN, SETTLE1, SETTLE2, WAIT and RUN. In slot r the first
 rule that applies is taken:
@@ -169,7 +172,8 @@ rule that applies is taken:
    below). Otherwise stay.
 #. RUN with reacquire set: start.
 #. RUN with the fill out of range (fill < 4 or fill > 252, with fill defined
-   below): start, and raise the route's fault pulse.
+   below): start, and raise the route's fault pulse in cycles S + 2 and S + 3,
+   so that exactly one cfg_clk edge takes it into EVENT.
 #. RUN otherwise: a normal round.
 
 The two settle slots make the base wait for at least nine core cycles after
@@ -177,10 +181,13 @@ the event, which is longer than the link's enable synchronizer plus the write
 pointer's way back. Words of an old stream, and samples written before a link
 reset, are therefore never counted towards the D samples that a start needs.
 
-A start sets the read pointer to rd = (w - D) mod 512, loads the accumulator's
-fraction from the elapsed count (frac = e16 x 65536, see below), takes D as the
-route's active delay, clears the mute count m, and enters RUN. It reads no
-sample in that slot. The integrator and frequency word are kept, so only the
+A start sets the read pointer to rd = (w - D + 1) mod 512, loads the
+accumulator's fraction from the elapsed count (frac = e16 x 65536, see below),
+takes D as the route's active delay, clears the mute count m, and enters RUN.
+It reads no sample in that slot. The extra sample stands for the advance that
+a normal round would have made in that slot, so the next round finds the
+error at zero rather than one sample ahead (with rd = w - D the loop spends
+some 20 to 40 us pulling that sample back). The integrator and frequency word are kept, so only the
 phase is acquired again after a clock stop.
 
 A normal round increments m up to 8. The route contributes to the crossbar
@@ -211,8 +218,8 @@ fill = (w - rd) mod 512. The phase error, in units of 2^-16 sample, is::
     err = (fill - D) * 65536 + e16 - floor(frac / 65536)
 
 This is the write position (w + e) less the read position (rd + frac) less D,
-so it is zero when the route reads exactly D samples behind the writer, and
-the start rule above makes it zero at a start. With E = err * 65536 (units of
+so it is zero when the route reads exactly D samples behind the writer. The
+start rule above makes it zero in the first normal round after a start. With E = err * 65536 (units of
 2^-32 sample), kp = LOOP.KP_SHIFT and ki = LOOP.KI_SHIFT, the filter computes::
 
     p          = floor(E / 2^kp)
@@ -477,7 +484,9 @@ Resets
 
 There is one chip reset input, rst_n, asynchronous and active low. Each domain
 has its own reset, asserted asynchronously and released by a
-``crx_reset_sync`` in that domain on the second edge of its clock:
+``crx_reset_sync`` in that domain on the second edge of its clock. The core
+reset passes one more register (the replicas below), so core logic leaves
+reset on the third core_clk edge after rst_n rises.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,142 @@
+vyborg-crx design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+set of cases came from a later reading of the plan. Each finding below has a
+failing case, the fix that the specification now carries, and the test or run
+that covers it. Bench runs are named by their plusargs (tb/README.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A link 100 ppm fast needs 1.0001 reads per round. With at most one read
+       per round the fill grows by 1,536 samples a second and the writer laps
+       the reader after 83 ms at D = 128.
+     - serious
+     - The increment is one sample plus a signed 32-bit fraction, so a route
+       advances by 0, 1 or 2. An advance of 2 makes a second read of port B
+       in the next cycle, and the history shifts twice.
+     - test=track (+100 and -100 ppm, with advances of 2 and of 0 counted)
+   * - 2
+     - At mu = 0.5 the cubic's weights are -1/16, 9/16, 9/16, -1/16, so
+       -32768, 32767, 32767, -32768 give 40,959, which wraps to -24,577 in a
+       plain 16-bit rounding.
+     - serious
+     - The Farrow saturates to 16 bits after its rounding, and the crossbar
+       saturates its sums again.
+     - test=review (overflow pattern, expecting 32767)
+   * - 3
+     - With a loss threshold of 16 core cycles a 100 ns stop of fha_clk goes
+       unseen, the fill drops by 1.5 samples, and the loop needs about 1 ms to
+       recover it.
+     - serious
+     - The clock is declared lost after 6 core cycles without a change, so an
+       unseen stop is shorter than 45 ns, less than one air sample.
+     - test=review (stops just under and just over the threshold, latency
+       checked after each)
+   * - 4
+     - On an air_clk stop the output FIFO was cleared before the last round
+       wrote, and the air reset made a false tick, so stale words left first
+       and moved the latency by one or two air samples.
+     - serious
+     - While the air hold is asserted ticks are ignored, the output FIFO takes
+       no writes and its write pointer is held at zero. When it falls every
+       route starts again, and only then is the air reset released.
+     - test=review (air stops at each of the four tick phases), test=restart
+   * - 5
+     - The east region held 92% of the cells, 76% dense before scan, the tree
+       and repair.
+     - serious
+     - The history moves to the east end of each band, the register file to a
+       north strip and the west strip narrows to a 40 um channel. No region
+       may exceed 60% before the tree.
+     - floorplan check in CI (density of each region from the placed design)
+   * - 6
+     - The unit estimates add to 34,750 cells, not the 32,000 of the
+       requirements.
+     - minor
+     - The first synthesis measures the count and sets FARROW_ORDER.
+     - first synthesis, recorded in runs/
+   * - 7
+     - The SRAM's VDD! reaches only the 47 um next to its pin edge and
+       VDDARRAY! only the 83.6 um beyond, so one Metal5 stripe height reaches
+       one supply.
+     - minor
+     - Metal5 VDD and VSS stripes cross every SRAM row in both height ranges.
+     - sign-off macros, grid and ir checks
+   * - 8
+     - Metal5 and Metal1 are both horizontal, so a Metal5 stripe over the
+       standard cells lies on one or two rails and cannot feed them.
+     - minor
+     - The rails join TopMetal1 vertical stripes by via stacks, and Metal5
+       stripes stay over the SRAM rows.
+     - sign-off grid and ir checks
+   * - 9
+     - At matched rates every round reads a fill of exactly D whether the
+       write lands 2.6 or 6.1 core cycles before the slot, so two starts differ
+       by 0.4 sample for as long as the route runs.
+     - minor
+     - The detector adds the elapsed count since the last write pointer
+       change, and a start loads the fraction from it.
+     - test=review (a route started at two clock phases, latencies compared)
+   * - 10
+     - A 5-bit word pointer stepping by four moves from 4 to 8, whose Gray
+       codes differ in two bits.
+     - minor
+     - Both output FIFO pointers count frames with a 3-bit Gray code, and the
+       air side steps through a frame's words itself.
+     - sign-off crossings check, test=restart
+   * - 11
+     - The replicated core reset registers are scan flops, so a bypass inside
+       the synchronizer would let a shifted 0 clear a whole region.
+     - minor
+     - The bypass acts at each replica's output.
+     - scan flush simulation through every chain
+   * - 12
+     - Changing a running route's stream ID from 01 to 10 can be seen as 00
+       or 11 for one link edge, and one word of another stream is stored.
+     - minor
+     - The active stream ID is loaded in the link domain only when the
+       synchronized enable rises, as data qualified by it.
+     - test=regs (stream ID changed while the route runs)
+   * - 13
+     - The monitor's toggle flop reset by raw rst_n cannot meet recovery,
+       because rst_n is released at any phase of the watched clock.
+     - minor
+     - The toggle flop is reset through its own synchronizer on the watched
+       clock, driven by rst_n alone.
+     - sign-off slack (recovery and removal) and crossings checks
+   * - 14
+     - The detector compared fill plus elapsed time with D but left out the
+       accumulator's fraction, so a correctly started route read an error of
+       up to one sample and hunted around the integer boundary.
+     - serious
+     - The error is w - rd + elapsed - fraction - D, so it is zero at a start
+       and at lock.
+     - test=track and test=review (latency constant to a fraction of a
+       sample, route started at two phases)
+   * - 15
+     - After a link restart the read pointer was not cleared, so a route with
+       D = 100 and a read pointer of 200 started after only 44 new samples and
+       sent 56 samples from before the stop.
+     - serious
+     - A route takes a base from the write count two slots after the link
+       returns or the route is enabled, and starts only when D samples have
+       been written since that base.
+     - test=restart (first unmuted samples are post-restart data)
+   * - 16
+     - A link loss cleared the link's copy of the stream ID, and the enable,
+       still high, loaded a stream ID that software had written but not yet
+       enabled, so the route came back on another carrier.
+     - serious
+     - The active stream ID is kept in cfg_clk and changes only when software
+       sets the enable. The link loads it again after every link reset.
+     - test=review (link loss with a pending stream ID write)

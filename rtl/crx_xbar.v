@@ -1,0 +1,114 @@
+// Gain-and-sum crossbar from the eight route samples to four composites.
+// Each interpolated sample picks its route's four gains, is multiplied by
+// them over two cycles and added into the composite accumulators, which
+// route 0 loads and routes 1 to 7 add to. After route 7 the sums are rounded
+// and saturated for one cycle, while frame_valid is high.
+module crx_xbar (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         y_valid,
+    input  wire [2:0]   y_route,
+    input  wire         y_live,
+    input  wire [31:0]  y_data,
+    input  wire [511:0] gains,
+    output reg          frame_valid,
+    output wire [127:0] frame_data
+);
+
+    // Stage control
+    reg stage_valid;
+    reg stage_first;
+    reg stage_last;
+    reg product_valid;
+    reg product_first;
+    reg product_last;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_valid <= 1'b0;
+            stage_first <= 1'b0;
+            stage_last <= 1'b0;
+            product_valid <= 1'b0;
+            product_first <= 1'b0;
+            product_last <= 1'b0;
+            frame_valid <= 1'b0;
+        end else begin
+            stage_valid <= y_valid;
+            stage_first <= y_route == 3'd0;
+            stage_last <= y_route == 3'd7;
+            product_valid <= stage_valid;
+            product_first <= stage_first;
+            product_last <= stage_last;
+            frame_valid <= product_valid && product_last;
+        end
+    end
+
+    // A muted route enters as zero
+    reg signed [15:0] sample_i;
+    reg signed [15:0] sample_q;
+
+    always @(posedge clk) begin
+        sample_i <= y_live ? y_data[31:16] : 16'd0;
+        sample_q <= y_live ? y_data[15:0] : 16'd0;
+    end
+
+    genvar composite;
+    generate
+        for (composite = 0; composite < 4; composite = composite + 1) begin : g_composite
+            wire        [127:0] composite_gains;
+            reg  signed [15:0] gain;
+            reg  signed [31:0] product_i;
+            reg  signed [31:0] product_q;
+            reg  signed [34:0] sum_i;
+            reg  signed [34:0] sum_q;
+            wire signed [34:0] rounded_i;
+            wire signed [34:0] rounded_q;
+
+            // Gain read, cycle X
+            assign composite_gains = gains[128*composite +: 128];
+
+            always @(posedge clk) begin
+                gain <= composite_gains[{y_route, 4'd0} +: 16];
+            end
+
+            // Products, cycle X+1
+            always @(posedge clk) begin
+                product_i <= sample_i * gain;
+                product_q <= sample_q * gain;
+            end
+
+            // Accumulate, cycle X+2
+            always @(posedge clk) begin
+                if (product_valid) begin
+                    if (product_first) begin
+                        sum_i <= {{3{product_i[31]}}, product_i};
+                        sum_q <= {{3{product_q[31]}}, product_q};
+                    end else begin
+                        sum_i <= sum_i + {{3{product_i[31]}}, product_i};
+                        sum_q <= sum_q + {{3{product_q[31]}}, product_q};
+                    end
+                end
+            end
+
+            // Round and saturate, cycle X+3 of route 7
+            assign rounded_i = (sum_i + 35'sd8192) >>> 14;
+            assign rounded_q = (sum_q + 35'sd8192) >>> 14;
+
+            assign frame_data[32*composite+31:32*composite+16] = saturate(rounded_i);
+            assign frame_data[32*composite+15:32*composite] = saturate(rounded_q);
+        end
+    endgenerate
+
+    function [15:0] saturate;
+        input signed [34:0] value;
+        begin
+            if (value > 35'sd32767)
+                saturate = 16'h7fff;
+            else if (value < -35'sd32768)
+                saturate = 16'h8000;
+            else
+                saturate = value[15:0];
+        end
+    endfunction
+
+endmodule
