@@ -35,7 +35,8 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload +seed=1", "+test=restart +seed=2", "+test=restart +seed=7", "+test=track +seed=3", "+test=track +seed=8 +swap", "+test=reset +seed=4", "+test=regs +seed=5", "+test=review +seed=6"],
+    "timescale": "1ns/1fs"
   },
   "spec": "doc/plan.rst",
   "model": "model/crx_model.sv",

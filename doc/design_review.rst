@@ -28,7 +28,8 @@ that covers it. Bench runs are named by their plusargs (tb/README.rst).
    * - 2
      - At mu = 0.5 the cubic's weights are -1/16, 9/16, 9/16, -1/16, so
        -32768, 32767, 32767, -32768 give 40,959, which wraps to -24,577 in a
-       plain 16-bit rounding.
+       plain 16-bit rounding. The quadratic of the chosen order 2 gives the
+       same 40,959 from -32768, 32767, 32767.
      - serious
      - The Farrow saturates to 16 bits after its rounding, and the crossbar
        saturates its sums again.
@@ -39,7 +40,7 @@ that covers it. Bench runs are named by their plusargs (tb/README.rst).
        recover it.
      - serious
      - The clock is declared lost after 6 core cycles without a change, so an
-       unseen stop is shorter than 45 ns, less than one air sample.
+       unseen stop is shorter than about 53 ns, less than one air sample.
      - test=review (stops just under and just over the threshold, latency
        checked after each)
    * - 4
@@ -50,7 +51,7 @@ that covers it. Bench runs are named by their plusargs (tb/README.rst).
      - While the air hold is asserted ticks are ignored, the output FIFO takes
        no writes and its write pointer is held at zero. When it falls every
        route starts again, and only then is the air reset released.
-     - test=review (air stops at each of the four tick phases), test=restart
+     - test=restart (air stops at each of the four tick phases)
    * - 5
      - The east region held 92% of the cells, 76% dense before scan, the tree
        and repair.
@@ -106,7 +107,7 @@ that covers it. Bench runs are named by their plusargs (tb/README.rst).
      - minor
      - The active stream ID is loaded in the link domain only when the
        synchronized enable rises, as data qualified by it.
-     - test=regs (stream ID changed while the route runs)
+     - test=review (stream ID changed while the route runs)
    * - 13
      - The monitor's toggle flop reset by raw rst_n cannot meet recovery,
        because rst_n is released at any phase of the watched clock.

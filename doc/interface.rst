@@ -153,7 +153,8 @@ AXI4-Lite
 ---------
 
 Every AXI output is a register. During the cfg reset, and in the first cycle
-after it, all ready and valid outputs are low.
+after it, all ready and valid outputs are low, and RDATA, RRESP and BRESP are
+zero.
 
 Writes. The address and data channels are accepted independently. AWREADY is
 high when no address is held and no response is pending, and WREADY likewise

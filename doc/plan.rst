@@ -474,8 +474,9 @@ which b reaches 64, and b is cleared. The monitor starts in the lost state
 after the core reset, so each watched domain leaves reset only after 64 clean
 edges.
 
-A stop that the monitor does not see is shorter than 6 core cycles (45 ns,
-less than one air sample), and moves no route by a whole sample. A link clock
+A stop that the monitor does not see leaves a gap between watched edges of at
+most 6 core cycles plus one watched period (about 53 ns for a link), less than
+one air sample, so it moves no route by a whole sample. A link clock
 running at 122.88 MHz is declared back after 64 edges, about 0.52 us after it
 returns, and air_clk after 1.04 us.
 
@@ -580,4 +581,34 @@ Sizing
 ------
 
 The sizing parameter is FARROW_ORDER, 2 to 4. The throughput does not depend
-on it.
+on it. The first synthesis of the full RTL (ORFS Yosys with the area script of
+ABC, Booth multipliers, buffers removed; runs/synth_trial.rst) measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - FARROW_ORDER
+     - cells
+     - Farrow cells
+     - standard-cell area (um2)
+   * - 3
+     - 53,180
+     - 20,634
+     - 811,700
+   * - 2
+     - 42,158
+     - 10,534
+     - 657,900
+
+Both are above the 32,000 instances of the requirements. The crossbar's eight
+16 x 16 multipliers (15,500 cells) and the Farrow's multipliers take most of
+it, because the kit has no adder cells and every partial-product bit costs
+several gates. FARROW_ORDER is set to 2, the order nearest 32,000, and the
+measured size stands: the design is about 42,000 cells before placement, not
+32,000. A quadratic interpolator can also exceed the input range: at mu = 0.5
+its weights are -1/8, 3/4 and 3/8, so the I samples -32768, 32767, 32767 give
+40,959, and the output saturates to 32767.
+
+With 657,900 um2 of standard cells and 770,100 um2 of SRAM, 53% utilization
+gives a core of 2.694 mm2, which at 1.8:1 is about 2,200 x 1,223 um, the size
+that the floorplan section assumes.

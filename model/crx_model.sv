@@ -98,7 +98,7 @@ module crx_model_monitor (
 endmodule
 
 
-module crx_model #(parameter int FARROW_ORDER = 3) (
+module crx_model #(parameter int FARROW_ORDER = 2) (
   input  logic core_clk, cfg_clk, fha_clk, fhb_clk, air_clk, rst_n,
   input  logic [31:0] fha_data, input logic [1:0] fha_sid, input logic fha_valid, fha_strobe,
   input  logic [31:0] fhb_data, input logic [1:0] fhb_sid, input logic fhb_valid, fhb_strobe,

@@ -383,16 +383,12 @@ module crx_regs (
         end
     end
 
-    always @(posedge clk) begin
-        if (ar_take) begin
-            rdata_reg <= read_value;
-        end
-    end
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            rdata_reg <= 32'd0;
             rresp_reg <= OKAY;
         end else if (ar_take) begin
+            rdata_reg <= read_value;
             rresp_reg <= read_mapped ? OKAY : SLVERR;
         end
     end

@@ -1,6 +1,6 @@
 // vyborg-crx carrier resampling crossbar
 module vyborg_crx #(
-    parameter FARROW_ORDER = 3
+    parameter FARROW_ORDER = 2
 ) (
     // Clocks, reset and test
     input  wire        core_clk,
