@@ -519,6 +519,7 @@ module vyborg_crx_tb;
   int     relock_zeros [8] = '{default: 0};
   longint relock_from [8] = '{default: 0};
   bit     relock_check_post [8] = '{default: 0};
+  int     relock_stream [8] = '{default: 0};
   real    latency_before [8] = '{default: 0.0};
   real    expected_shift [8] = '{default: 0.0};
   real    relock_shift [8] = '{default: 0.0};
@@ -596,8 +597,12 @@ module vyborg_crx_tb;
       part = route_part(r);
       if (relock_stage[r] == 1) begin
         relock_zeros[r] = (part == 0) ? relock_zeros[r] + 1 : 0;
-        if (relock_zeros[r] >= 3)
+        // A stream ID changed during the stop is judged only from here,
+        // because frames of the old stream can still leave after the loss.
+        if (relock_zeros[r] >= 3) begin
           relock_stage[r] = 2;
+          watch_stream[r] = relock_stream[r];
+        end
       end
       if (part == 0)
         continue;
@@ -922,6 +927,9 @@ module vyborg_crx_tb;
   endfunction
 
   // Reset
+  longint reset_release = 0;
+  int     reset_pulses = 0;
+
   task automatic pulse_reset(longint length);
     wait_until(align_reset($time));
     rst_n = 0;
@@ -930,6 +938,8 @@ module vyborg_crx_tb;
     axi_idle_inputs();
     #(align_reset($time + length) - $time);
     rst_n = 1;
+    reset_release = $time;
+    reset_pulses++;
   endtask
 
   // Route set-up helpers
@@ -949,6 +959,7 @@ module vyborg_crx_tb;
 
   task automatic watch_route(int r, int stream, int delay);
     watch_stream[r] = stream;
+    relock_stream[r] = stream;
     watch_delay[r] = delay;
     have_ref[r] = 0;
     settle_count[r] = 0;
@@ -1331,17 +1342,125 @@ module vyborg_crx_tb;
     $display("%s: first read and write after reset completed in %0d cfg_clk cycles", what, cycles);
   endtask
 
+  // STATUS polled back to back after rst_n
+  string poll_what;
+  int    polls_made = 0;
+  int    polls_served = 0;
+
+  task automatic poll_lost_after_reset(string what);
+    poll_what = what;
+    polls_made++;
+    wait (polls_served == polls_made);
+  endtask
+
+  initial begin : poll_service
+    forever begin
+      wait (polls_made > polls_served);
+      poll_cycles(poll_what);
+      polls_served++;
+    end
+  end
+
+  // ARVALID and RREADY stay high, so a read is issued at every other cfg_clk
+  // edge, the fastest the port allows. A LOST bit that falls a cycle early is
+  // then seen whenever a read edge lands between the two times, which the
+  // changing clock phases bring about within a few of the run's resets.
+  task automatic poll_cycles(string what);
+    logic [2:0] lost = 3'b111;
+    longint fall_time [3] = '{default: 0};
+    longint limit = $time + 5 * US;
+    int reads = 0;
+    wait (!axi_busy);
+    axi_busy = 1;
+    cfg_step();
+    axi_araddr = A_STATUS;
+    axi_arvalid = 1;
+    axi_rready = 1;
+    while (axi_rready) begin
+      bit r_now = axi_rvalid && axi_rready;
+      logic [31:0] rdata = axi_rdata;
+      cfg_step();
+      if (r_now) begin
+        reads++;
+        if (reads == 1 && rdata[10:8] != 3'b111)
+          fail($sformatf("%s: STATUS 0x%08h at the first poll, every LOST bit should still be set", what, rdata));
+        if ((rdata[10:8] & ~lost) != 0)
+          fail($sformatf("%s: a LOST bit was set again in STATUS 0x%08h", what, rdata));
+        for (int i = 0; i < 3; i++)
+          if (lost[i] && !rdata[8 + i])
+            fall_time[i] = $time - reset_release;
+        lost = rdata[10:8];
+        if (lost == 0) begin
+          axi_arvalid = 0;
+          axi_rready = 0;
+        end
+      end
+      if ($time > limit)
+        fail($sformatf("%s: LOST bits 0b%03b still set 5 us after rst_n", what, lost));
+    end
+    axi_araddr = 12'($urandom);
+    axi_busy = 0;
+    $display("%s: %0d STATUS reads, FHA_LOST, FHB_LOST and AIR_LOST clear by %0.0f, %0.0f and %0.0f ns after rst_n",
+             what, reads, real'(fall_time[0]) / NS, real'(fall_time[1]) / NS, real'(fall_time[2]) / NS);
+  endtask
+
+  // New stream ID while a link is lost
+  int sid_link;
+  int sid_route;
+  int sid_stream;
+  bit sid_in_stop = 0;
+  int sid_changes_made = 0;
+  int sid_changes_served = 0;
+
+  initial begin : sid_change_service
+    forever begin
+      wait (sid_changes_made > sid_changes_served);
+      sid_change_cycles(sid_link, sid_route, sid_stream);
+      sid_changes_served++;
+    end
+  end
+
+  // The link reset clears the synchronized enable, so the link must load the
+  // new SID when its clock returns. Without that reset the link never sees
+  // the enable fall while its clock is stopped and keeps the old stream.
+  task automatic sid_change_cycles(int link, int r, int stream);
+    logic [7:0] enables = ~(8'h01 << r);
+    wait (clock_stopped[link] && m_clock_lost[link]);
+    write_ok(A_CONTROL, {24'h0, enables}, 0);
+    set_route(r, stream, watch_delay[r]);
+    #(100 * NS);
+    write_ok(A_CONTROL, 32'hFF, 0);
+    sid_in_stop = clock_stopped[link];
+    relock_stream[r] = stream;
+    $display("route %0d moved to stream %0d while %s was stopped", r, stream, link ? "fhb_clk" : "fha_clk");
+  endtask
+
   task automatic test_reset();
     int delays [8] = '{8, 8, 8, 8, 8, 8, 8, 8};
     int streams [8] = '{0, 1, 2, 3, 3, 2, 1, 0};
     logic [1:0] response;
     link_mode[0] = MODE_RAMP;
     link_mode[1] = MODE_RAMP;
+    poll_lost_after_reset("power-on reset");
     start_ramp_routes(delays, streams, 10 * US, "reset start");
 
-    // Link and air resets alone, by stopping the clock
-    restart_event(0, 400 * NS + $urandom_range(0, 999999), -1, "fha reset alone");
-    restart_event(1, 400 * NS + $urandom_range(0, 999999), -1, "fhb reset alone");
+    // Link resets alone, with one route moved to another stream meanwhile
+    for (int link = 0; link < 2; link++) begin
+      string name = link ? "fhb" : "fha";
+      sid_link = link;
+      sid_route = 4 * link + $urandom_range(0, 3);
+      sid_stream = (watch_stream[sid_route] + $urandom_range(1, 3)) % 4;
+      sid_in_stop = 0;
+      sid_changes_made++;
+      restart_event(link, longint'($urandom_range(1000, 1500)) * NS + $urandom_range(0, 999999), -1,
+                    {name, " reset alone"});
+      wait (sid_changes_served == sid_changes_made);
+      check({name, "_reset_loads_sid"}, sid_in_stop && watch_stream[sid_route] == sid_stream && have_ref[sid_route],
+            $sformatf("route %0d, disabled, set to SID %0d and enabled again during the stop, follows stream %0d",
+                      sid_route, sid_stream, watch_stream[sid_route]));
+    end
+
+    // Air reset alone
     restart_event(2, 400 * NS + $urandom_range(0, 999999), $urandom_range(0, 3), "air reset alone");
     check("domain_resets", 1, "fha, fhb and air resets alone in mid-traffic, routes relocked");
 
@@ -1358,6 +1477,7 @@ module vyborg_crx_tb;
     pulse_reset(40 * NS);
     wait (background_done);
     first_access_after_reset("rst_n 40 ns");
+    poll_lost_after_reset("rst_n 40 ns");
     start_ramp_routes(delays, streams, 10 * US, "after rst_n 40 ns");
     check("minimum_reset", 1, "40 ns rst_n from mid-traffic, first access after reset, routes restarted");
 
@@ -1371,6 +1491,7 @@ module vyborg_crx_tb;
       #(longint'(step / 2) * 7 * NS + $urandom_range(0, 999999));
       pulse_reset(40 * NS);
       first_access_after_reset($sformatf("rst_n %0d ns after a link %0s strobe word", (step / 2) * 7, link ? "B" : "A"));
+      poll_lost_after_reset($sformatf("rst_n %0d ns after a link %0s strobe word", (step / 2) * 7, link ? "B" : "A"));
       clear_watch();
       ramp_routes(delays, streams);
       write_ok(A_CONTROL, 32'hFF, 0);
@@ -1392,6 +1513,7 @@ module vyborg_crx_tb;
       pulse_reset(40 * NS);
       wait (background_done);
       first_access_after_reset($sformatf("rst_n %0d half core cycles into a CONTROL write", step));
+      poll_lost_after_reset($sformatf("rst_n %0d half core cycles into a CONTROL write", step));
       clear_watch();
       ramp_routes(delays, streams);
       write_ok(A_CONTROL, 32'hFF, 0);
@@ -1404,6 +1526,9 @@ module vyborg_crx_tb;
       watch_route(r, streams[r], delays[r]);
     wait_refs(8'hFF, 30 * US, "after the reset sweeps");
     check("reset_recovery", 1, "every route follows its input again after the sweeps");
+    check("lost_after_reset", polls_served == reset_pulses,
+          $sformatf("STATUS polled back to back after %0d of %0d rst_n pulses until every LOST bit cleared",
+                    polls_served, reset_pulses));
   endtask
 
   //--------------------------------------------------------------------------
@@ -1908,6 +2033,8 @@ module vyborg_crx_tb;
     compare_on = 1;
     #(align_reset($time + 100 * NS) - $time);
     rst_n = 1;
+    reset_release = $time;
+    reset_pulses++;
     first_access_after_reset("power-on reset");
 
     if (!(test_name inside {"workload", "restart", "track", "reset", "regs", "review"}))
