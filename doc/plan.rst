@@ -120,10 +120,12 @@ the fronthaul has no backpressure. The address is the low eight bits of the
 one.
 
 The Gray write pointer passes a two-flop synchronizer on core_clk and is
-converted to binary. We call this value w (the synchronized write count). A
-value registered on one clock is seen after the second rising edge of the
-other clock, so w changes in the core cycle that follows the second core edge
-after the link edge l + 2.
+converted to binary. A value registered on one clock is seen after the second
+rising edge of the other clock. The synchronizers sit in the bands, about a
+millimetre from the rate loop, so the binary count is registered once more
+at the loop. We call this registered value w (the synchronized write count).
+It changes in the core cycle that follows the third core edge after the link
+edge l + 2.
 
 A read request from the rate loop drives port B for one cycle. The SRAM
 captures it at the end of that cycle, and the read register beside the pins

@@ -342,14 +342,14 @@ module crx_model #(parameter int FARROW_ORDER = 2) (
   end
 
   // Core: write pointer synchronizers and elapsed count
-  logic [8:0] write_sync1 [8], write_sync2 [8], w_previous [8];
+  logic [8:0] write_sync1 [8], write_sync2 [8], write_count [8], w_previous [8];
   logic [3:0] elapsed [8];
   logic [8:0] w_now [8];
   logic [3:0] elapsed_now [8];
 
   always_comb
     for (int r = 0; r < 8; r++) begin
-      w_now[r] = gray_to_binary(write_sync2[r]);
+      w_now[r] = write_count[r];
       if (w_now[r] != w_previous[r]) elapsed_now[r] = 4'd0;
       else elapsed_now[r] = elapsed[r] == 4'd8 ? 4'd8 : elapsed[r] + 4'd1;
     end
@@ -570,6 +570,7 @@ module crx_model #(parameter int FARROW_ORDER = 2) (
       for (int r = 0; r < 8; r++) begin
         write_sync1[r] <= '0;
         write_sync2[r] <= '0;
+        write_count[r] <= '0;
         w_previous[r] <= '0;
         elapsed[r] <= '0;
         state[r] <= IDLE;
@@ -592,6 +593,8 @@ module crx_model #(parameter int FARROW_ORDER = 2) (
       for (int r = 0; r < 8; r++) begin
         write_sync1[r] <= write_gray[r];
         write_sync2[r] <= write_sync1[r];
+        // Registered again at the loop
+        write_count[r] <= gray_to_binary(write_sync2[r]);
         w_previous[r] <= w_now[r];
         elapsed[r] <= elapsed_now[r];
       end

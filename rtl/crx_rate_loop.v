@@ -176,20 +176,33 @@ module crx_rate_loop (
         end
     endgenerate
 
+    // Write counts
+    // The synchronizers sit in the bands, far from the loop, so every count
+    // is registered here once more before the route select uses it.
+    reg [71:0] write_count;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_count <= 72'd0;
+        end else begin
+            write_count <= wr_count;
+        end
+    end
+
     // Elapsed counts
     // Only bit 0 of w is watched. Every write step flips it, and the one other
     // change of w (a link reset clearing it) comes while the route is held
     // off, more than eight cycles before e is used again.
     generate
         for (r = 0; r < 8; r = r + 1) begin : g_elapsed
-            assign count_changed[r] = wr_count[9*r] ^ count_parity[r];
+            assign count_changed[r] = write_count[9*r] ^ count_parity[r];
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     count_parity[r]         <= 1'b0;
                     elapsed_next[4*r+3:4*r] <= 4'd1;
                 end else begin
-                    count_parity[r] <= wr_count[9*r];
+                    count_parity[r] <= write_count[9*r];
                     if (count_changed[r]) begin
                         elapsed_next[4*r+3:4*r] <= 4'd1;
                     end else if (elapsed_next[4*r+3:4*r] != 4'd8) begin
@@ -228,7 +241,7 @@ module crx_rate_loop (
     end
 
     always @(posedge clk) begin
-        s1_count        <= wr_count[9*slot +: 9];
+        s1_count        <= write_count[9*slot +: 9];
         s1_changed      <= count_changed[slot];
         s1_elapsed      <= elapsed_next[4*slot +: 4];
         s1_frac         <= route_frac[32*slot +: 32];

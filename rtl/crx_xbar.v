@@ -44,19 +44,20 @@ module crx_xbar (
     end
 
     // A muted route enters as zero
-    reg signed [15:0] sample_i;
-    reg signed [15:0] sample_q;
-
-    always @(posedge clk) begin
-        sample_i <= y_live ? y_data[31:16] : 16'd0;
-        sample_q <= y_live ? y_data[15:0] : 16'd0;
-    end
+    wire signed [15:0] sample_i = y_live ? y_data[31:16] : 16'd0;
+    wire signed [15:0] sample_q = y_live ? y_data[15:0] : 16'd0;
 
     genvar composite;
     generate
         for (composite = 0; composite < 4; composite = composite + 1) begin : g_composite
             wire        [127:0] composite_gains;
-            reg  signed [15:0] gain;
+            wire signed [15:0] gain;
+            wire signed [8:0]  gain_low;
+            wire signed [7:0]  gain_high;
+            reg  signed [24:0] low_i;
+            reg  signed [24:0] low_q;
+            reg  signed [23:0] high_i;
+            reg  signed [23:0] high_q;
             reg  signed [31:0] product_i;
             reg  signed [31:0] product_q;
             reg  signed [34:0] sum_i;
@@ -64,17 +65,25 @@ module crx_xbar (
             wire signed [34:0] rounded_i;
             wire signed [34:0] rounded_q;
 
-            // Gain read, cycle X
+            // Gain read and half products, cycle X
+            // The multiply is split by gain byte over two cycles, because a
+            // whole 16 x 16 product does not fit one cycle at the slow corner.
             assign composite_gains = gains[128*composite +: 128];
+            assign gain = composite_gains[{y_route, 4'd0} +: 16];
+            assign gain_low = {1'b0, gain[7:0]};
+            assign gain_high = gain[15:8];
 
             always @(posedge clk) begin
-                gain <= composite_gains[{y_route, 4'd0} +: 16];
+                low_i <= sample_i * gain_low;
+                low_q <= sample_q * gain_low;
+                high_i <= sample_i * gain_high;
+                high_q <= sample_q * gain_high;
             end
 
             // Products, cycle X+1
             always @(posedge clk) begin
-                product_i <= sample_i * gain;
-                product_q <= sample_q * gain;
+                product_i <= {high_i, 8'd0} + {{7{low_i[24]}}, low_i};
+                product_q <= {high_q, 8'd0} + {{7{low_q[24]}}, low_q};
             end
 
             // Accumulate, cycle X+2
