@@ -43,9 +43,20 @@ module crx_xbar (
         end
     end
 
-    // A muted route enters as zero
-    wire signed [15:0] sample_i = y_live ? y_data[31:16] : 16'd0;
-    wire signed [15:0] sample_q = y_live ? y_data[15:0] : 16'd0;
+    // Samples and the mute flag
+    // A muted route's products are zeroed after the multiply, so that the
+    // mute select stays off the multiplier inputs.
+    wire signed [15:0] sample_i = y_data[31:16];
+    wire signed [15:0] sample_q = y_data[15:0];
+    reg                stage_live;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_live <= 1'b0;
+        end else begin
+            stage_live <= y_live;
+        end
+    end
 
     genvar composite;
     generate
@@ -82,8 +93,13 @@ module crx_xbar (
 
             // Products, cycle X+1
             always @(posedge clk) begin
-                product_i <= {high_i, 8'd0} + {{7{low_i[24]}}, low_i};
-                product_q <= {high_q, 8'd0} + {{7{low_q[24]}}, low_q};
+                if (stage_live) begin
+                    product_i <= {high_i, 8'd0} + {{7{low_i[24]}}, low_i};
+                    product_q <= {high_q, 8'd0} + {{7{low_q[24]}}, low_q};
+                end else begin
+                    product_i <= 32'd0;
+                    product_q <= 32'd0;
+                end
             end
 
             // Accumulate, cycle X+2

@@ -1,0 +1,6 @@
+# vyborg-crx build
+
+.PHONY: all
+all: ci-flow
+
+include flow/flow.mk

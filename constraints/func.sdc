@@ -1,0 +1,93 @@
+# vyborg_crx functional mode
+
+# Clocks
+create_clock -name core_clk -period 7.52 [get_ports core_clk]
+create_clock -name cfg_clk -period 15.04 [get_ports cfg_clk]
+create_clock -name fha_clk -period 8.14 [get_ports fha_clk]
+create_clock -name fhb_clk -period 8.14 [get_ports fhb_clk]
+create_clock -name air_clk -period 16.28 [get_ports air_clk]
+
+# Test controls
+# test_mode and scan_en are tied low by the chip in functional operation,
+# so the clock muxes pass the functional clocks and the clock gates follow their enables.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Margins, port drive and load
+source constraints/common.tcl
+
+# Fronthaul link A on fha_clk
+set fha_inputs [get_ports {fha_data[*] fha_sid[*] fha_valid fha_strobe}]
+set_input_delay -max 3.7 {*}[at_mean_arrival fha_clk] $fha_inputs
+set_input_delay -min 0.3 {*}[at_mean_arrival fha_clk] $fha_inputs
+
+# Fronthaul link B on fhb_clk
+set fhb_inputs [get_ports {fhb_data[*] fhb_sid[*] fhb_valid fhb_strobe}]
+set_input_delay -max 3.7 {*}[at_mean_arrival fhb_clk] $fhb_inputs
+set_input_delay -min 0.3 {*}[at_mean_arrival fhb_clk] $fhb_inputs
+
+# Composite TDM output on air_clk
+set tdm_outputs [get_ports {tdm_data[*] tdm_sid[*] tdm_valid tdm_frame}]
+set_output_delay -max 8.1 {*}[at_mean_arrival air_clk] $tdm_outputs
+set_output_delay -min -0.5 {*}[at_mean_arrival air_clk] $tdm_outputs
+
+# AXI4-Lite on cfg_clk
+set axi_inputs [get_ports {axi_awaddr[*] axi_awvalid axi_wdata[*] axi_wstrb[*] axi_wvalid axi_bready
+    axi_araddr[*] axi_arvalid axi_rready}]
+set axi_outputs [get_ports {axi_awready axi_wready axi_bresp[*] axi_bvalid axi_arready axi_rdata[*]
+    axi_rresp[*] axi_rvalid}]
+set_input_delay -max 8.3 {*}[at_mean_arrival cfg_clk] $axi_inputs
+set_input_delay -min 0.0 {*}[at_mean_arrival cfg_clk] $axi_inputs
+set_output_delay -max 8.3 {*}[at_mean_arrival cfg_clk] $axi_outputs
+set_output_delay -min 0.0 {*}[at_mean_arrival cfg_clk] $axi_outputs
+
+# Chip reset
+# rst_n is asynchronous and reaches only the reset synchronizers, which retime its release.
+# One core cycle bounds its wiring to them.
+set_max_delay 7.52 -ignore_clock_latency -from [get_ports rst_n]
+# Removal is not checked against an asynchronous source, because the synchronizers retime the release.
+set_false_path -hold -from [get_ports rst_n]
+
+# Link write pointers and monitor toggles into core_clk
+# Gray pointers and toggles through crx_sync. The bound keeps the skew between pointer bits under one core cycle.
+set_max_delay 7.52 -ignore_clock_latency -from [get_clocks fha_clk] -to [get_clocks core_clk]
+# No hold relation exists between asynchronous clocks, so the bound above is the only check.
+set_false_path -hold -from [get_clocks fha_clk] -to [get_clocks core_clk]
+# Link B's Gray pointers and toggles, bounded by one core cycle.
+set_max_delay 7.52 -ignore_clock_latency -from [get_clocks fhb_clk] -to [get_clocks core_clk]
+# No hold relation between asynchronous clocks.
+set_false_path -hold -from [get_clocks fhb_clk] -to [get_clocks core_clk]
+
+# Link resets from the clock monitors
+# A monitor asserts a link reset asynchronously from core_clk, and a crx_reset_sync releases it on the link clock.
+set_max_delay 7.52 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fha_clk]
+# Asynchronous assertion only, so there is no hold relation.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fha_clk]
+# Link B's reset assertion from its monitor, bounded by one core cycle.
+set_max_delay 7.52 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fhb_clk]
+# Asynchronous assertion only, so there is no hold relation.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fhb_clk]
+
+# Route enables and stream IDs into the link domains
+# Enables cross through crx_sync. Stream IDs are held while the synchronized enable can load them.
+# The bound is one link cycle so that an ID is settled before the enable that qualifies it.
+set_max_delay 8.14 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks fha_clk]
+# Asynchronous clocks, checked by the bound above.
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks fha_clk]
+# Link B's enables and stream IDs, bounded by one link cycle.
+set_max_delay 8.14 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks fhb_clk]
+# Asynchronous clocks, checked by the bound above.
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks fhb_clk]
+
+# Tick toggle and air monitor toggle into core_clk
+# Both toggles pass crx_sync, bounded by one core cycle.
+set_max_delay 7.52 -ignore_clock_latency -from [get_clocks air_clk] -to [get_clocks core_clk]
+# Asynchronous clocks, checked by the bound above.
+set_false_path -hold -from [get_clocks air_clk] -to [get_clocks core_clk]
+
+# Output FIFO write pointer, frame words and air hold into air_clk
+# The Gray write pointer passes crx_sync and qualifies the frame words, and the air hold asserts the air reset.
+# One core cycle keeps a frame settled before the pointer that announces it.
+set_max_delay 7.52 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks air_clk]
+# Asynchronous clocks, checked by the bound above.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks air_clk]

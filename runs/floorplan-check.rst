@@ -1,0 +1,46 @@
+floorplan-check: the checks on damaged inputs
+=============================================
+
+The floorplan check (``flow/checks/check_floorplan.tcl``) and the supply check
+after the grid (``flow/grid_check.tcl``) were run on copies of the ci-1
+databases that were damaged on purpose by throw-away scripts. None of these
+copies is kept. The check takes its databases from ``CHECK_FLOORPLAN_ODB`` and
+``CHECK_PLACED_ODB`` when they are set.
+
+SRAM of route 2 turned from MX to R0. The row loses its orientation, the turned
+macro moves up by its own height and leaves the back-to-back pair, rows fall
+inside its halo, and band A's pin span shrinks so that four fronthaul pins end
+up outside it:
+
+.. code-block:: text
+
+   FAIL row/A-mid              routes 2 and 3 at y = 737.99 um, R0/MX, fixed, in order
+   FAIL back_to_back           A-mid and B-mid 139.86 um apart
+   FAIL keep_outs              37 rows within 10 um of an SRAM (3302 cells there before legalization)
+   FAIL pins/fronthaul_a       36 pins on the west edge within 875.0 to 1058.4 um, misplaced: {fha_sid[0]} {fha_sid[1]} fha_strobe fha_valid
+   check_floorplan: 4 failed
+
+Pin ``fha_data[0]`` moved to the middle of the east edge:
+
+.. code-block:: text
+
+   FAIL pins/fronthaul_a       36 pins on the west edge within 738.0 to 1058.4 um, misplaced: {fha_data[0]}
+   check_floorplan: 1 failed
+
+The floorplan database missing (a work folder without results):
+
+.. code-block:: text
+
+   FAIL read                   could not be read: build/flow-scratch/badrun/results/ihp-sg13g2/vyborg_crx/base/2_floorplan.odb does not exist
+   check_floorplan: 1 failed
+
+The grid built without its SRAM part, from the ci-1 tapcell database:
+
+.. code-block:: text
+
+   [WARNING PSM-0039] Unconnected instance u_route_fifo_4/u_sram/u_macro/VDDARRAY! at location (396.615um, 45.560um).
+   [WARNING PSM-0039] Unconnected instance u_route_fifo_4/u_sram/u_macro/VDD! at location (396.615um, 108.235um).
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+Each run exited with a non-zero status. On the undamaged databases both checks
+pass (ci-1.rst).

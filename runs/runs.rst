@@ -1,0 +1,19 @@
+Runs
+====
+
+Setup slack is core_clk's at the slow corner, the worst clock in every run. Hold
+is the worst of all clocks at the fast corner, with ideal clocks and before any
+repair. Overflow is global placement's final density overflow, since nothing
+was routed yet, and area is the standard cells' (the SRAMs add 770,133 um2).
+
+========================  ==================  ========  ========  =========  ========  =========  ==========
+run                       stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC count  area (um2)
+========================  ==================  ========  ========  =========  ========  =========  ==========
+synth-1                   synthesis           n/a       n/a       n/a        n/a       not run    863,960
+synth-2 (place-regions)   synthesis           n/a       n/a       n/a        n/a       not run    709,999
+place-1 (place-regions)   global placement    -0.497    -10.58    -0.368     0.100     not run    862,885
+place-2 (place-regions)   global placement    -4.152    -397.29   -0.278     0.193     not run    923,286
+place-3 (place-regions)   global placement    -0.903    -33.80    -0.224     0.194     not run    894,463
+place-4 (place-regions)   global placement    -1.071    -49.29    -0.223     0.186     not run    884,685
+ci-1                      global placement    -0.332    -4.77     -0.367     0.099     not run    894,555
+========================  ==================  ========  ========  =========  ========  =========  ==========
