@@ -1,6 +1,13 @@
 # vyborg-crx build
 
-.PHONY: all
+.PHONY: all function ci
 all: ci-flow
+
+# RTL, bench, mutants and coverage by the sign-off command
+function:
+	signoff run signoff/vyborg_crx.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff-function
+
+# What CI runs
+ci: function ci-flow
 
 include flow/flow.mk
