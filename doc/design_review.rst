@@ -65,21 +65,22 @@ that covers it. Bench runs are named by their plusargs (tb/README.rst).
        requirements.
      - minor
      - The first synthesis measures the count and sets FARROW_ORDER.
-     - first synthesis, recorded in runs/
+     - first synthesis, runs/synth-1.rst and runs/synth_trial.rst
    * - 7
      - The SRAM's VDD! reaches only the 47 um next to its pin edge and
        VDDARRAY! only the 83.6 um beyond, so one Metal5 stripe height reaches
        one supply.
      - minor
      - Metal5 VDD and VSS stripes cross every SRAM row in both height ranges.
-     - sign-off macros, grid and ir checks
+     - sign-off macros, grid and ir checks (not run yet; the grid's
+       connectivity is checked after the power grid stage)
    * - 8
      - Metal5 and Metal1 are both horizontal, so a Metal5 stripe over the
        standard cells lies on one or two rails and cannot feed them.
      - minor
      - The rails join TopMetal1 vertical stripes by via stacks, and Metal5
        stripes stay over the SRAM rows.
-     - sign-off grid and ir checks
+     - sign-off grid and ir checks (not run yet)
    * - 9
      - At matched rates every round reads a fill of exactly D whether the
        write lands 2.6 or 6.1 core cycles before the slot, so two starts differ
@@ -94,13 +95,14 @@ that covers it. Bench runs are named by their plusargs (tb/README.rst).
      - minor
      - Both output FIFO pointers count frames with a 3-bit Gray code, and the
        air side steps through a frame's words itself.
-     - sign-off crossings check, test=restart
+     - test=restart; the sign-off crossings check is not run yet
    * - 11
      - The replicated core reset registers are scan flops, so a bypass inside
        the synchronizer would let a shifted 0 clear a whole region.
      - minor
      - The bypass acts at each replica's output.
-     - scan flush simulation through every chain
+     - scan flush simulation through every chain (not written yet, the
+       chains are not stitched)
    * - 12
      - Changing a running route's stream ID from 01 to 10 can be seen as 00
        or 11 for one link edge, and one word of another stream is stored.
@@ -114,7 +116,8 @@ that covers it. Bench runs are named by their plusargs (tb/README.rst).
      - minor
      - The toggle flop is reset through its own synchronizer on the watched
        clock, driven by rst_n alone.
-     - sign-off slack (recovery and removal) and crossings checks
+     - sign-off slack (recovery and removal) and crossings checks (not run
+       yet)
    * - 14
      - The detector compared fill plus elapsed time with D but left out the
        accumulator's fraction, so a correctly started route read an error of

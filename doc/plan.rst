@@ -583,34 +583,162 @@ Sizing
 ------
 
 The sizing parameter is FARROW_ORDER, 2 to 4. The throughput does not depend
-on it. The first synthesis of the full RTL (ORFS Yosys with the area script of
-ABC, Booth multipliers, buffers removed; runs/synth_trial.rst) measured:
+on it. The first syntheses of the full RTL (ORFS Yosys, ABC's area script,
+hierarchy kept) measured:
 
 .. list-table::
    :header-rows: 1
 
-   * - FARROW_ORDER
-     - cells
-     - Farrow cells
-     - standard-cell area (um2)
-   * - 3
+   * - run
+     - FARROW_ORDER
+     - instances
+     - Farrow
+     - crossbar
+   * - synth-1 (runs/synth-1.rst)
+     - 3
+     - 59,293
+     - 21,331
+     - 21,067
+   * - Booth trial (runs/synth_trial.rst)
+     - 3
      - 53,180
      - 20,634
-     - 811,700
-   * - 2
+     - 15,595
+   * - Booth trial
+     - 2
      - 42,158
      - 10,534
-     - 657,900
+     - 15,539
+   * - ci-1 (runs/ci-1.rst)
+     - 2
+     - 47,220
+     - 10,943
+     - 20,769
 
-Both are above the 32,000 instances of the requirements. The crossbar's eight
-16 x 16 multipliers (15,500 cells) and the Farrow's multipliers take most of
-it, because the kit has no adder cells and every partial-product bit costs
-several gates. FARROW_ORDER is set to 2, the order nearest 32,000, and the
-measured size stands: the design is about 42,000 cells before placement, not
-32,000. A quadratic interpolator can also exceed the input range: at mu = 0.5
-its weights are -1/8, 3/4 and 3/8, so the I samples -32768, 32767, 32767 give
-40,959, and the output saturates to 32767.
+All are above the 32,000 instances of the requirements. The crossbar's eight
+16 x 16 products and the Farrow's multipliers take most of the cells, because
+the kit has no adder cells and every partial-product bit costs several gates.
+FARROW_ORDER is set to 2, the order nearest 32,000. Booth encoding saved a
+quarter of the crossbar but made its product path 2.6 ns too slow after
+placement, so it is not used. The measured size stands: 47,220 instances at
+synthesis, of which 44,571 are standard cells without synthesis buffers
+(680,021 um2), plus 5,971 tie cells that hold the reset pins of flops without a
+reset after scan replacement. Nothing was removed from the function to reach a
+count.
 
-With 657,900 um2 of standard cells and 770,100 um2 of SRAM, 53% utilization
-gives a core of 2.694 mm2, which at 1.8:1 is about 2,200 x 1,223 um, the size
-that the floorplan section assumes.
+A quadratic interpolator can also exceed the input range: at mu = 0.5 its
+weights are -1/8, 3/4 and 3/8, so the I samples -32768, 32767, 32767 give
+40,959 (the integer formulas above give the same), and the output saturates
+to 32767.
+
+Floorplan
+---------
+
+The block is a rectangle of 1.8:1, long side east-west, sized so that standard
+cells and SRAMs fill 53% of the core. The floorplan hook measures the mapped
+cells after scan replacement, so the size follows the netlist:
+
+.. code-block:: text
+
+   core area   = (cell area + SRAM area) / 0.53
+               = (817,429 + 770,133) um2 / 0.53 = 2.995 mm2     (ci-1)
+   core        = 2,324.16 x 1,288.98 um
+   die         = 2,333.76 x 1,296.54 um (1.800:1)
+
+The eight SRAMs (702.83 x 136.97 um each) stand in four rows of two, 20 um
+apart, 40 um in from the west edge. The west channel carries the link clocks
+from the north-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row, north to south
+     - routes
+     - orientation
+     - pins face
+   * - A-north
+     - 0, 1
+     - R0
+     - south, into band A
+   * - A-mid
+     - 2, 3
+     - MX
+     - north, into band A
+   * - B-mid
+     - 6, 7
+     - R0
+     - south, into band B
+   * - B-south
+     - 4, 5
+     - MX
+     - north, into band B
+
+A-mid and B-mid stand back to back. The two bands share the height that the
+rows and a 97 um north strip leave (316.8 um each at ci-1). Each band faces the
+pin edges of its link's four SRAMs, so its receiver, write data and read
+registers never cross a macro. East of the rows is the east region, 838 um
+wide. Every SRAM has a 10 um keep-out.
+
+The plan puts the rate loop, Farrow, crossbar and output FIFO in the east
+region, the register file in the north strip and the histories at the east
+ends of the bands. Without fences the placer puts the crossbar and output FIFO
+east, the rate loop in band A and the Farrow in band B, and every region stays
+under 60% (band A 56.8%, east 40.4% at ci-1). Fencing the plan's units east
+gave 65.2% there and -4.15 ns (runs/place-regions.rst), which is design review
+finding 5's case. Its remedy, the crossbar's halves at the east ends of the
+bands, needs the crossbar split into two instances, and is not done yet. The
+flow uses no fences for now.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - span
+   * - fha_*
+     - west
+     - band A
+   * - fhb_*
+     - west
+     - band B
+   * - tdm_*
+     - east
+     - 120 um about the middle
+   * - axi_*
+     - north
+     - over the SRAM columns (the north strip)
+   * - core_clk, cfg_clk, scan_clk, rst_n, test_mode, scan_en, scan_in,
+       scan_out
+     - north
+     - 200 um just east of the SRAM columns
+   * - fha_clk, fhb_clk
+     - north
+     - the north-west corner, over the west channel
+   * - air_clk
+     - north
+     - the north-east corner
+
+Power grid
+~~~~~~~~~~
+
+The Metal1 followpins run east-west, like Metal5, so they join TopMetal1
+stripes (2.2 um wide, every 75.6 um, north-south) by via stacks, and Metal5
+stays free for signals over the standard cells. Over each SRAM, Metal5 VDD and
+VSS stripes 3 um wide every 12 um cross its Metal4 supply stripes. VDD! reaches
+only the 47 um next to the pin edge and VDDARRAY! the 83.6 um beyond, so a 12 um
+pitch reaches both in either orientation, and VDDARRAY! joins VDD. The block's
+supply pins are its TopMetal1 stripes, which the chip top joins from TopMetal2.
+There is no ring, and nothing is drawn on TopMetal2. The static drop has not
+been analysed yet.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+Every clock enters on the north edge and passes its domain's clock mux in the
+reset control near the pins. core_clk and cfg_clk are balanced to each other,
+because the core reads the register file directly. The link clocks run down
+the west channel to their receivers and the write ports of their band's SRAMs.
+air_clk feeds the TDM side at the east edge. The trees are not built yet.

@@ -1,0 +1,97 @@
+# vyborg-crx
+
+vyborg-crx is the carrier resampling crossbar of a DAS head-end ASIC. Two
+fronthaul links each bring four IQ streams. Eight routes store one stream each
+in a two-port SRAM on the link clock, and a rate-tracking loop per route reads
+it back on core_clk at the local air rate, within +/-100 ppm. One shared
+Lagrange interpolator computes every route's sample, and a gain-and-sum
+crossbar folds the eight routes into four composite streams that leave on a
+TDM bus on air_clk. The block is one flat level, `vyborg_crx`, in IHP SG13G2 at
+133 MHz, taken from Verilog to GDS with OpenROAD-flow-scripts and the
+project's own Tcl hooks.
+
+![Placed layout, run ci-1](runs/place.png)
+
+The picture is the placed design of run ci-1 (runs/ci-1.rst): the eight SRAMs
+in outline, the rate loop green, the Farrow blue, the crossbar purple, the
+output FIFO cyan and the register file pink.
+
+**The design is not signed off.** It has been taken through global placement
+only. The clock trees, routing, GDS and a whole sign-off run are still to come.
+
+## Targets and results
+
+Figures from commit d02a27e and later unless a run is named. "Not measured"
+means the stage that gives the figure has not been run yet.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| route throughput (`bench_route_msps`) | at least 122.88 Msps | 122.88 | signoff bench, test=workload |
+| relock after a clock return (`bench_relock_us`) | at most 20 us | 17.16 | signoff bench, test=restart |
+| latency change across a stop (`bench_latency_shift_samples`) | at most 1.0 air sample | 0.11 | signoff bench, test=restart |
+| mutants caught | 85% of 30, 70% of 20 | 90%, 90% | signoff mutants (commit 4c1e7af) |
+| line and branch coverage | 90% each | 100%, 99.6% | signoff coverage (commit ad8605d) |
+| size | about 32,000 instances | 47,220 at synthesis | runs/ci-1.rst |
+| utilization at the floorplan | 53% | 52.99% | runs/ci-1.rst, floorplan check |
+| outline | 1.8:1, east-west | 1.800:1 | runs/ci-1.rst |
+| region density before the tree | at most 60% | 56.8% (band A) | runs/ci-1.rst |
+| core_clk setup after placement | within about 5% (-0.38 ns) | -0.332 ns | runs/ci-1.rst (commit 79f372a) |
+| setup and hold, both modes, both corners | no negative slack | not measured | |
+| clock skew, insertion delay | 0.6 ns, 2.7 ns per domain | not measured | |
+| recovery and removal, reset arrival spread | met, 1.0 ns | not measured | |
+| static IR drop | 2.5% per rail | not measured | |
+| restart test on the final netlist | passes | not run | |
+
+## What is closed and what is open
+
+Closed: the specification (doc/plan.rst, doc/interface.rst), the design review
+table (doc/design_review.rst), the reference model, every RTL unit at full
+size, the top-level testbench (`signoff run ... --only lock,design,bench,
+mutants,coverage` passes), the constraints for both modes, and the flow through
+global placement with the floorplan check and the early sign-off.
+
+Open:
+
+- Clock trees, timing repair, routing, GDS and the hand-off views.
+- Scan chains: the flops are scan flops, but the ten chains are not stitched,
+  and scan_out is tied low.
+- The plan's unit regions: without fences the rate loop lands in band A and
+  the Farrow in band B. Fencing the plan's units east overfills the east
+  region (runs/place-regions.rst).
+- The size is about 47,000 instances against the 32,000 of the requirements,
+  at the smallest accepted interpolator order (doc/plan.rst, Sizing).
+- The project's own checks of skew, reset spread, four-state reset, scan flush
+  and IR drop, and the whole sign-off run.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | the RTL, one module per file, and the cell wrappers |
+| model/ | the cycle-level reference model |
+| tb/ | the top-level testbench (tb/README.rst lists its runs) |
+| constraints/ | SDC for the func and shift modes |
+| flow/ | ORFS settings and the project's hooks, flow/checks/ the floorplan check |
+| signoff/ | the sign-off configuration and its locked limits |
+| doc/ | specification, interface, design review |
+| runs/ | run records and the runs table (runs/runs.rst) |
+
+## Tools
+
+The project needs the machine's `signoff` command (version 1.6d), which is the
+project's sign-off, and OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys,
+Verilator, Icarus Verilog and KLayout, with the IHP SG13G2 kit in
+`$PDK_ROOT/ihp-sg13g2`. Nothing from the kit is copied into the repository.
+
+## Building and testing
+
+`build/` holds every result. The test command, which `.ci/run` calls, is:
+
+    make ci
+
+It runs `signoff run signoff/vyborg_crx.toml --only lock,design,bench,mutants,coverage`,
+then synthesis, floorplan and global placement, the floorplan check and
+`signoff run --early` on the placed database (about 20 minutes on 8 threads).
+Single stages are `make synth`, `make floorplan`, `make place`,
+`make check-floorplan`, `make early` and `make function`. Each stage is redone
+only when the content of its inputs changes.
