@@ -16,4 +16,5 @@ place-2 (place-regions)   global placement    -4.152    -397.29   -0.278     0.1
 place-3 (place-regions)   global placement    -0.903    -33.80    -0.224     0.194     not run    894,463
 place-4 (place-regions)   global placement    -1.071    -49.29    -0.223     0.186     not run    884,685
 ci-1                      global placement    -0.332    -4.77     -0.367     0.099     not run    894,555
+ci-2                      global placement    -0.308    -1.89     -0.368     0.100     not run    897,633
 ========================  ==================  ========  ========  =========  ========  =========  ==========
