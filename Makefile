@@ -11,3 +11,9 @@ function:
 ci: function ci-flow
 
 include flow/flow.mk
+
+# Four-state reset check of a netlist (default: the synthesized one)
+XCHECK_NETLIST ?= $(RESULTS)/1_2_yosys.v
+.PHONY: xcheck
+xcheck:
+	bash tests/xcheck/run.sh $(XCHECK_NETLIST) build/xcheck
