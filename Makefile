@@ -17,3 +17,12 @@ XCHECK_NETLIST ?= $(RESULTS)/1_2_yosys.v
 .PHONY: xcheck
 xcheck:
 	bash tests/xcheck/run.sh $(XCHECK_NETLIST) build/xcheck
+
+# Clock skew, insertion delay and reset release spread per domain
+CHECK_CLOCKS_ODB ?= build/flow-route/results/ihp-sg13g2/vyborg_crx/base/4_cts.odb
+.PHONY: check-clocks
+check-clocks:
+	CHECK_ODB=$(CHECK_CLOCKS_ODB) CHECK_SDC=constraints/func.sdc CHECK_MODE=func \
+		openroad -exit -threads $(NUM_CORES) flow/checks/check_clocks.tcl
+	CHECK_ODB=$(CHECK_CLOCKS_ODB) CHECK_SDC=constraints/shift.sdc CHECK_MODE=shift \
+		openroad -exit -threads $(NUM_CORES) flow/checks/check_clocks.tcl
