@@ -37,8 +37,8 @@ means the stage that gives the figure has not been run yet.
 | region density before the tree | at most 60% | 56.8% (band A) | runs/ci-1.rst |
 | core_clk setup after placement | within about 5% (-0.38 ns) | -0.332 ns | runs/ci-1.rst (commit 79f372a) |
 | setup and hold, both modes, both corners | no negative slack | not measured | |
-| clock skew, insertion delay | 0.6 ns, 2.7 ns per domain | not measured | |
-| recovery and removal, reset arrival spread | met, 1.0 ns | not measured | |
+| clock skew, insertion delay | 0.6 ns, 2.7 ns per domain | first tree only: skew 0.10 to 0.44 ns, core_clk insertion 2.85 ns | runs/check-clocks-1.rst |
+| recovery and removal, reset arrival spread | met, 1.0 ns | spread 1.4 to 4.9 ns on the first tree | runs/check-clocks-1.rst |
 | static IR drop | 2.5% per rail | not measured | |
 | restart test on the final netlist | passes | not run | |
 
@@ -60,8 +60,12 @@ Open:
   region (runs/place-regions.rst).
 - The size is about 47,000 instances against the 32,000 of the requirements,
   at the smallest accepted interpolator order (doc/plan.rst, Sizing).
-- The project's own checks of skew, reset spread, four-state reset, scan flush
-  and IR drop, and the whole sign-off run.
+- The project's own checks on the final layout. The four-state reset check
+  (`make xcheck`, runs/xcheck-1.rst) passes on the synthesized netlist, and
+  the skew, insertion and reset spread check (`make check-clocks`,
+  runs/check-clocks-1.rst) runs on a first tree, where core_clk's insertion
+  and every reset spread still miss. The scan flush, the IR drop and the whole
+  sign-off run are still to come.
 
 ## Layout of the repository
 
@@ -93,5 +97,6 @@ It runs `signoff run signoff/vyborg_crx.toml --only lock,design,bench,mutants,co
 then synthesis, floorplan and global placement, the floorplan check and
 `signoff run --early` on the placed database (about 20 minutes on 8 threads).
 Single stages are `make synth`, `make floorplan`, `make place`,
-`make check-floorplan`, `make early` and `make function`. Each stage is redone
+`make check-floorplan`, `make early` and `make function`, and the own checks
+are `make xcheck` and `make check-clocks`. Each stage is redone
 only when the content of its inputs changes.
