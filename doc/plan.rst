@@ -359,7 +359,7 @@ multiply starts after the register has changed (see the interface
 specification for the cycle in which a write lands).
 
 Output FIFO and TDM bus
-----------------------
+-----------------------
 
 The output FIFO holds four frames of four words in flops. The core side writes
 one frame (composites 0 to 3) per round, at the end of cycle R + 2N + 21,
