@@ -11,6 +11,7 @@ function:
 ci: function ci-flow
 
 include flow/flow.mk
+include flow/scan.mk
 
 # Four-state reset check of a netlist (default: the synthesized one)
 XCHECK_NETLIST ?= $(RESULTS)/1_2_yosys.v
