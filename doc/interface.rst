@@ -271,11 +271,11 @@ Requests that meet
    * - read and write of one register at the same edge
      - the read returns the value from before the write
    * - gain written during a round
-     - the crossbar reads route r's gains in cycle S + 2N + 11 of its slot (see
+     - the crossbar reads route r's gains in cycle S + 2N + 10 of its slot (see
        the design specification's pipeline timing). A write at cfg_clk edge E
-       is used by every multiply whose read cycle starts at edge E or later, so
-       within one round some routes can take the old gain and later ones the
-       new
+       is used by every route whose gain read cycle starts at edge E or later,
+       so within one round some routes can take the old gain and later ones
+       the new
    * - loss counted at the edge of a clearing write
      - the field reads 1 afterwards
    * - event and W1C clear at the same edge

@@ -284,8 +284,10 @@ route r, and N is FARROW_ORDER.
    * - S + 7 to S + 2N + 10
      - Farrow: two cycles of coefficients, two per Horner step, one of
        scaling, one of rounding and saturation
+   * - S + 2N + 10
+     - the crossbar reads the route's four gains
    * - S + 2N + 11
-     - the crossbar reads the route's four gains and starts the multiply
+     - the crossbar starts the multiply
    * - S + 2N + 13
      - the products are added into the four composite accumulators
    * - R + 2N + 21
@@ -353,9 +355,10 @@ A route that is not live contributes zero. For each composite and each part::
     S(k) = sum over r of g(k, r) * y(r)
     out(k) = sat16(floor((S(k) + 8192) / 16384))
 
-The sum is exact. The gain of route r is read in cycle S + 2N + 11 of its
-slot, so a gain written during a round applies to that round's routes whose
-multiply starts after the register has changed (see the interface
+The sum is exact. The gain of route r is read in cycle S + 2N + 10 of its
+slot, one cycle ahead of its multiply, so a gain written during a round
+applies to that round's routes whose gain read comes after the register has
+changed (see the interface
 specification for the cycle in which a write lands).
 
 Output FIFO and TDM bus

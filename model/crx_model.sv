@@ -229,6 +229,7 @@ module crx_model #(parameter int FARROW_ORDER = 2) (
   logic [1:0]  active_sid [8];
   logic [4:0]  kp_shift, ki_shift;
   logic [15:0] gain [4][8];
+  logic [15:0] gain_read [4];
   logic [2:0]  event_loss;
   logic [7:0]  event_fault;
   logic [7:0]  loss_count [3];
@@ -705,12 +706,13 @@ module crx_model #(parameter int FARROW_ORDER = 2) (
       // S + 6: history select, Farrow result carried to the crossbar
       pipe_y[7] <= farrow(history[pipe_route[6]], pipe_mu[6]);
 
-      // S + 2N + 11: gain read
+      // S + 2N + 10: gain read, S + 2N + 11: multiply
       for (int k = 0; k < 4; k++) begin
+        gain_read[k] <= gain[k][pipe_route[GAIN_STAGE-1]];
         pipe_product_i[GAIN_STAGE+1][k] <= pipe_live[GAIN_STAGE]
-          ? longint'($signed(gain[k][pipe_route[GAIN_STAGE]])) * longint'($signed(pipe_y[GAIN_STAGE][31:16])) : 0;
+          ? longint'($signed(gain_read[k])) * longint'($signed(pipe_y[GAIN_STAGE][31:16])) : 0;
         pipe_product_q[GAIN_STAGE+1][k] <= pipe_live[GAIN_STAGE]
-          ? longint'($signed(gain[k][pipe_route[GAIN_STAGE]])) * longint'($signed(pipe_y[GAIN_STAGE][15:0])) : 0;
+          ? longint'($signed(gain_read[k])) * longint'($signed(pipe_y[GAIN_STAGE][15:0])) : 0;
       end
 
       // S + 2N + 13: accumulate, route 0 opens the round's sums

@@ -58,11 +58,26 @@ module crx_xbar (
         end
     end
 
+    // Route of the next sample
+    // Rounds always bring routes 0 to 7 in order, so the gains of the next
+    // route are selected one cycle ahead and the 8:1 select stays off the
+    // multiply's cycle.
+    reg  [2:0] next_route;
+    wire [2:0] route_ahead = y_valid ? y_route + 3'd1 : next_route;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_route <= 3'd0;
+        end else begin
+            next_route <= route_ahead;
+        end
+    end
+
     genvar composite;
     generate
         for (composite = 0; composite < 4; composite = composite + 1) begin : g_composite
             wire        [127:0] composite_gains;
-            wire signed [15:0] gain;
+            reg  signed [15:0] gain;
             wire signed [8:0]  gain_low;
             wire signed [7:0]  gain_high;
             reg  signed [24:0] low_i;
@@ -76,11 +91,15 @@ module crx_xbar (
             wire signed [34:0] rounded_i;
             wire signed [34:0] rounded_q;
 
-            // Gain read and half products, cycle X
+            // Half products, cycle X
             // The multiply is split by gain byte over two cycles, because a
             // whole 16 x 16 product does not fit one cycle at the slow corner.
             assign composite_gains = gains[128*composite +: 128];
-            assign gain = composite_gains[{y_route, 4'd0} +: 16];
+
+            always @(posedge clk) begin
+                gain <= composite_gains[{route_ahead, 4'd0} +: 16];
+            end
+
             assign gain_low = {1'b0, gain[7:0]};
             assign gain_high = gain[15:8];
 

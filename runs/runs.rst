@@ -3,8 +3,9 @@ Runs
 
 Setup slack is core_clk's at the slow corner, the worst clock in every run. Hold
 is the worst of all clocks at the fast corner, with ideal clocks and before any
-repair. Overflow is global placement's final density overflow, since nothing
-was routed yet, and area is the standard cells' (the SRAMs add 770,133 um2).
+repair. Overflow is global placement's final density overflow up to ci-1, and the
+global route's overflow from grt-1 on. Hold after the tree is with propagated
+clocks and after repair. Area is the standard cells' (the SRAMs add 770,133 um2).
 
 ========================  ==================  ========  ========  =========  ========  =========  ==========
 run                       stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC count  area (um2)
@@ -17,4 +18,8 @@ place-3 (place-regions)   global placement    -0.903    -33.80    -0.224     0.1
 place-4 (place-regions)   global placement    -1.071    -49.29    -0.223     0.186     not run    884,685
 ci-1                      global placement    -0.332    -4.77     -0.367     0.099     not run    894,555
 ci-2                      global placement    -0.308    -1.89     -0.368     0.100     not run    897,633
+place-5                   global placement    0.123     0.00      -0.358     0.098     not run    856,816
+cts-1 (cts-1)             clock tree          -0.319    -0.41     0.097      n/a       not run    996,536
+cts-2 (cts-1)             clock tree          -0.271    -0.29     0.100      n/a       not run    990,925
+grt-1                     global route        GRT_WNS   GRT_TNS   GRT_HOLD   0         not run    GRT_AREA
 ========================  ==================  ========  ========  =========  ========  =========  ==========

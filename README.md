@@ -31,11 +31,11 @@ means the stage that gives the figure has not been run yet.
 | latency change across a stop (`bench_latency_shift_samples`) | at most 1.0 air sample | 0.11 | signoff bench, test=restart |
 | mutants caught | 85% of 30, 70% of 20 | 90%, 90% | signoff mutants (commit 4c1e7af) |
 | line and branch coverage | 90% each | 100%, 99.6% | signoff coverage (commit ad8605d) |
-| size | about 32,000 instances | 47,220 at synthesis | runs/ci-1.rst |
+| size | about 32,000 instances | 47,705 at synthesis | runs/place-5.rst |
 | utilization at the floorplan | 53% | 52.99% | runs/ci-1.rst, floorplan check |
 | outline | 1.8:1, east-west | 1.800:1 | runs/ci-1.rst |
 | region density before the tree | at most 60% | 56.8% (band A) | runs/ci-1.rst |
-| core_clk setup after placement | within about 5% (-0.38 ns) | -0.332 ns | runs/ci-1.rst (commit 79f372a) |
+| core_clk setup after placement | within about 5% (-0.38 ns) | +0.123 ns, every clock met | runs/place-5.rst |
 | setup and hold, both modes, both corners | no negative slack | not measured | |
 | clock skew, insertion delay | 0.6 ns, 2.7 ns per domain | first tree only: skew 0.10 to 0.44 ns, core_clk insertion 2.85 ns | runs/check-clocks-1.rst |
 | recovery and removal, reset arrival spread | met, 1.0 ns | spread 1.4 to 4.9 ns on the first tree | runs/check-clocks-1.rst |
