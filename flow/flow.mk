@@ -66,3 +66,39 @@ early: place
 ci-flow: place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early
+
+# Clock tree, global and detailed routing
+# These stages keep their own build folder, so that CI's placement in build/flow
+# is never touched. Their placement is made there again by the targets above.
+ROUTE_WORK = build/flow-route
+cts grt route final grt-picture: FLOW_WORK = $(ROUTE_WORK)
+
+ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config_route.mk \
+	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
+
+CTS_INPUTS = flow/config_route.mk flow/reset_trees.tcl flow/cts_repair.tcl flow/stage_report.tcl $(CONSTRAINTS)
+GRT_INPUTS = flow/config_route.mk flow/grt_layers.tcl flow/grt_report.tcl flow/stage_report.tcl
+ROUTE_INPUTS = flow/config_route.mk
+
+.PHONY: cts grt route final grt-picture
+
+cts: place
+	$(call run_stage,cts,$(CTS_INPUTS),$(STAMPS)/place,$(RESULTS)/4_cts.odb,\
+		$(ORFS_ROUTE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts)
+
+grt: cts
+	$(call run_stage,grt,$(GRT_INPUTS),$(STAMPS)/cts,$(RESULTS)/5_1_grt.odb,\
+		$(ORFS_ROUTE) do-5_1_grt)
+
+route: grt
+	$(call run_stage,route,$(ROUTE_INPUTS),$(STAMPS)/grt,$(RESULTS)/5_route.odb,\
+		$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final: route
+	$(call run_stage,final,$(ROUTE_INPUTS),$(STAMPS)/route,$(RESULTS)/6_final.odb,\
+		$(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+
+# Picture of the layout after global route, with tree, reset and repair buffers in grey
+grt-picture: grt
+	PICTURE_ODB=$(RESULTS)/5_1_grt.odb PICTURE_PNG=runs/grt.png \
+		$(ORFS_ROUTE) run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=5_1_grt_picture

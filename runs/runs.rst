@@ -21,5 +21,5 @@ ci-2                      global placement    -0.308    -1.89     -0.368     0.1
 place-5                   global placement    0.123     0.00      -0.358     0.098     not run    856,816
 cts-1 (cts-1)             clock tree          -0.319    -0.41     0.097      n/a       not run    996,536
 cts-2 (cts-1)             clock tree          -0.271    -0.29     0.100      n/a       not run    990,925
-grt-1                     global route        GRT_WNS   GRT_TNS   GRT_HOLD   0         not run    GRT_AREA
+grt-1                     global route        -0.443    -17.53    0.084      0         not run    1,015,195
 ========================  ==================  ========  ========  =========  ========  =========  ==========

@@ -1,0 +1,61 @@
+# Timing repair on the built tree
+
+# Constraints with the tree
+# The port budgets count from the registers' mean clock arrival, which exists only
+# now, so the functional constraints are read again with propagated clocks.
+set ::clock_tree_built 1
+source $::env(TREE_SDC_FILE)
+estimate_parasitics -placement
+
+source flow/stage_report.tcl
+report_stage 4_cts_tree
+
+# core_clk and cfg_clk balance
+# The tree builder sizes each clock alone, and cfg_clk's 700 sinks came out about
+# 1.2 ns earlier than core_clk's 5,200. The earlier clock gets buffers right after
+# its clock mux until the mean arrivals are within 0.1 ns.
+proc mean_latency {clock} {
+    sta::worst_slack_cmd max
+    set latencies [sink_latencies [get_clocks $clock]]
+    return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
+proc mux_output {port} {
+    set block [ord::get_db_block]
+    set mux [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+    foreach iterm [$mux getITerms] {
+        if {[$iterm isOutputSignal]} { return [list $mux [$iterm getNet]] }
+    }
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_mean [mean_latency core_clk]
+set cfg_mean [mean_latency cfg_clk]
+set early [expr {$core_mean > $cfg_mean ? "cfg_clk" : "core_clk"}]
+set pads 0
+while {abs($core_mean - $cfg_mean) > 0.1 && $pads < 16} {
+    lassign [mux_output $early] mux net
+    lassign [$mux getLocation] x y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads [$iterm getName] }
+    }
+    insert_buffer -net [$net getName] -load_pins $loads -buffer_cell sg13g2_buf_16 \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_balance_${early}_$pads -net_name clock_balance_${early}_${pads}_net
+    incr pads
+    estimate_parasitics -placement
+    set core_mean [mean_latency core_clk]
+    set cfg_mean [mean_latency cfg_clk]
+}
+puts [format "Clock balance: core_clk %.3f ns, cfg_clk %.3f ns mean arrival, %d buffers on %s" \
+    $core_mean $cfg_mean $pads $early]
+
+# Setup and hold repair
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage 4_cts

@@ -1,0 +1,218 @@
+# Reset release trees
+
+# The placer's fanout repair leaves each domain reset as a chain of small buffers,
+# so the release reached the near and far flops up to 3 ns apart. Each reset net
+# is rebuilt here as a balanced tree: sinks are split by median into clusters of
+# at most 8, each cluster gets a buffer at its centroid, and the buffers are
+# clustered again until one remains. The root buffer stands next to the driver.
+
+set ::reset_fanout 8
+set reset_min_sinks 16
+
+proc reset_root {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return $net }
+        dict set ::reset_buffers [$inst getName] 1
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# Median split along the longer side, down to clusters of at most reset_fanout.
+# Each item is {pin x y}.
+proc split_sinks {items} {
+    if {[llength $items] <= $::reset_fanout} { return [list $items] }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 $half-1]] [split_sinks [lrange $sorted $half end]]]
+}
+
+proc centroid {items} {
+    set x 0.0
+    set y 0.0
+    foreach item $items {
+        set x [expr {$x + [lindex $item 1]}]
+        set y [expr {$y + [lindex $item 2]}]
+    }
+    return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+proc net_loads {net} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list [$iterm getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    return $loads
+}
+
+proc build_reset_tree {root_name tag} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    # Leaves and branches
+    set level 0
+    set loads [net_loads [$block findNet $root_name]]
+    while {[llength $loads] > 1} {
+        set cell [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+        set index 0
+        foreach cluster [split_sinks $loads] {
+            set name reset_${tag}_${level}_$index
+            insert_buffer -net $root_name -load_pins [lmap item $cluster { lindex $item 0 }] \
+                -buffer_cell $cell -location [centroid $cluster] -buffer_name $name -net_name ${name}_net
+            incr index
+        }
+        set loads [net_loads [$block findNet $root_name]]
+        incr level
+        if {[llength $loads] <= $::reset_fanout && [llength $loads] > 1} {
+            set name reset_${tag}_top
+            insert_buffer -net $root_name -load_pins [lmap item $loads { lindex $item 0 }] \
+                -buffer_cell sg13g2_buf_16 -location [centroid $loads] -buffer_name $name -net_name ${name}_net
+            set loads [net_loads [$block findNet $root_name]]
+        }
+    }
+
+    # Root buffer beside the driver, which is a small gate
+    set driver [net_driver [$block findNet $root_name]]
+    lassign [$driver getLocation] x y
+    set name reset_${tag}_root
+    insert_buffer -net $root_name -load_pins [lmap item $loads { lindex $item 0 }] \
+        -buffer_cell sg13g2_buf_16 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+    return $level
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# Every tree starts at the centroid of its own sinks, so that the near and far
+# regions see the same wire. A core replica moves with its bypass gate, since it
+# exists only to drive that region.
+proc move_to_sinks {root_name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [centroid [net_loads [$block findNet $root_name]]] x y
+    set driver [net_driver [$block findNet $root_name]]
+    set moved [list $driver]
+    foreach iterm [$driver getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set source [net_driver [$iterm getNet]]
+        if {$source ne "" && [string match *core_replica* [$source getName]]} { lappend moved $source }
+    }
+    foreach inst $moved {
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+    }
+    return [lmap inst $moved { $inst getName }]
+}
+
+# Reset nets and their buffers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::reset_buffers {}
+set reset_sinks {}
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set root [reset_root [$pin getNet]]
+    if {$root ne ""} { dict incr reset_sinks [$root getName] }
+}
+
+set roots {}
+dict for {name count} $reset_sinks {
+    if {$count >= $reset_min_sinks} { lappend roots $name }
+}
+set old_buffers {}
+foreach name [dict keys $::reset_buffers] {
+    set inst [$block findInst $name]
+    set output [[$inst findITerm X] getNet]
+    set root [reset_root $output]
+    if {$root ne "" && [$root getName] in $roots} { lappend old_buffers $name }
+}
+
+# An empty list would make remove_buffers strip every buffer in the design.
+if {[llength $old_buffers] > 0} {
+    remove_buffers {*}$old_buffers
+}
+puts "Reset trees: removed [llength $old_buffers] buffers from [llength $roots] nets"
+
+set root_sinks {}
+foreach root $roots {
+    set tag [regsub -all {[^A-Za-z0-9]+} [string trim $root \\] _]
+    set sinks [llength [net_loads [$block findNet $root]]]
+    dict set root_sinks $root [lmap item [net_loads [$block findNet $root]] { lindex $item 0 }]
+    set moved [move_to_sinks $root]
+    set levels [build_reset_tree $root $tag]
+    puts "Reset trees: $root, $sinks sinks, $levels levels below the root buffer, moved $moved"
+}
+
+# Trees of one domain
+# The core replicas reset regions of 53 to 1,344 flops, so their trees differ in
+# depth. Each shallower tree is padded at its root until its mean release arrival
+# is within 0.1 ns of the latest tree of its domain.
+proc mean_release {pins} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    set count 0
+    foreach name $pins {
+        set pin [get_pins $name]
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path eq "NULL"} continue
+        set total [expr {$total + [sta::time_sta_ui [$path arrival]]}]
+        incr count
+    }
+    return [expr {$count ? $total / $count : 0.0}]
+}
+
+estimate_parasitics -placement
+set domains {}
+dict for {root pins} $root_sinks {
+    set clock ""
+    foreach name $pins {
+        if {[string match */RESET_B $name]} {
+            set clock [get_name [get_property [get_pins [string range $name 0 end-8]/CLK] clocks]]
+            break
+        }
+    }
+    dict lappend domains $clock $root
+}
+dict for {clock members} $domains {
+    if {[llength $members] < 2} continue
+    set means {}
+    foreach root $members { dict set means $root [mean_release [dict get $root_sinks $root]] }
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    foreach root $members {
+        set tag [regsub -all {[^A-Za-z0-9]+} [string trim $root \\] _]
+        set pads 0
+        while {$target - [dict get $means $root] > 0.1 && $pads < 12} {
+            set driver [net_driver [$block findNet $root]]
+            lassign [$driver getLocation] x y
+            set loads [lmap item [net_loads [$block findNet $root]] { lindex $item 0 }]
+            insert_buffer -net $root -load_pins $loads -buffer_cell sg13g2_buf_8 \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name reset_${tag}_pad_$pads -net_name reset_${tag}_pad_${pads}_net
+            incr pads
+            estimate_parasitics -placement
+            dict set means $root [mean_release [dict get $root_sinks $root]]
+        }
+        puts [format "Reset trees: %s mean release %.3f ns against %.3f ns, %d pad buffers" \
+            $root [dict get $means $root] $target $pads]
+    }
+}
