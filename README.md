@@ -16,8 +16,10 @@ The picture is the placed design of run ci-1 (runs/ci-1.rst): the eight SRAMs
 in outline, the rate loop green, the Farrow blue, the crossbar purple, the
 output FIFO cyan and the register file pink.
 
-**The design is not signed off.** It has been taken through global placement
-only. The clock trees, routing, GDS and a whole sign-off run are still to come.
+**The design is not signed off.** The CI flow stops at global placement. A
+separate flow (`make cts`, `make grt`) has taken commit edaa735's RTL through
+clock trees and global routing, where core_clk still misses setup. Detailed
+routing, GDS and a whole sign-off run are still to come.
 
 ## Targets and results
 
@@ -36,9 +38,9 @@ means the stage that gives the figure has not been run yet.
 | outline | 1.8:1, east-west | 1.800:1 | runs/ci-1.rst |
 | region density before the tree | at most 60% | 56.8% (band A) | runs/ci-1.rst |
 | core_clk setup after placement | within about 5% (-0.38 ns) | +0.123 ns, every clock met | runs/place-5.rst |
-| setup and hold, both modes, both corners | no negative slack | not measured | |
-| clock skew, insertion delay | 0.6 ns, 2.7 ns per domain | first tree only: skew 0.10 to 0.44 ns, core_clk insertion 2.85 ns | runs/check-clocks-1.rst |
-| recovery and removal, reset arrival spread | met, 1.0 ns | spread 1.4 to 4.9 ns on the first tree | runs/check-clocks-1.rst |
+| setup and hold, both modes, both corners | no negative slack | func, global route: core_clk setup -0.443 ns, hold +0.084 ns, other clocks met; shift not measured | runs/grt-1.rst (commit edaa735) |
+| clock skew, insertion delay | 0.6 ns, 2.7 ns per domain | global route: core_clk 0.650 ns and 2.829 ns (both over), others met | runs/grt-1.rst (commit edaa735) |
+| recovery and removal, reset arrival spread | met, 1.0 ns | global route: recovery +4.46 ns, removal +0.19 ns, spread 0.573 ns at most | runs/grt-1.rst (commit edaa735) |
 | static IR drop | 2.5% per rail | not measured | |
 | restart test on the final netlist | passes | not run | |
 
@@ -52,9 +54,12 @@ global placement with the floorplan check and the early sign-off.
 
 Open:
 
-- Clock trees, timing repair, routing, GDS and the hand-off views.
-- Scan chains: the flops are scan flops, but the ten chains are not stitched,
-  and scan_out is tied low.
+- Timing closure after the tree: core_clk misses by 0.443 ns at global route
+  in the crossbar's accumulate stage, and its insertion and skew are over.
+  Detailed routing, GDS and the hand-off views.
+- Scan chains: stitching and the flush simulation work on a placed design
+  (runs/scan-1.rst), but are not in the flow yet, so scan_out is still tied
+  low in the flow's netlist.
 - The plan's unit regions: without fences the rate loop lands in band A and
   the Farrow in band B. Fencing the plan's units east overfills the east
   region (runs/place-regions.rst).
