@@ -44,3 +44,7 @@ signoff's mutants check on this RTL caught 93.3% of the general draw and 90%
 of the control draw. The hold figures are with ideal clocks and before any
 repair. The tree and routing work in build/flow-route started from the RTL
 before this change and has not been repeated on it.
+
+``bash .ci/run`` in a fresh clone of c003436 gave the same timing to the
+picosecond, passed every check, and read 52.91% utilization at the floorplan
+(824,064 um2 of cells after scan replacement).
