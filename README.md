@@ -34,9 +34,9 @@ means the stage that gives the figure has not been run yet.
 | mutants caught | 85% of 30, 70% of 20 | 90%, 90% | signoff mutants (commit 4c1e7af) |
 | line and branch coverage | 90% each | 100%, 99.6% | signoff coverage (commit ad8605d) |
 | size | about 32,000 instances | 47,705 at synthesis | runs/place-5.rst |
-| utilization at the floorplan | 53% | 52.99% | runs/ci-1.rst, floorplan check |
-| outline | 1.8:1, east-west | 1.800:1 | runs/ci-1.rst |
-| region density before the tree | at most 60% | 56.8% (band A) | runs/ci-1.rst |
+| utilization at the floorplan | 53% | 52.91% | runs/place-5.rst, floorplan check |
+| outline | 1.8:1, east-west | 1.800:1 (2,340.48 x 1,300.32 um die) | runs/place-5.rst |
+| region density before the tree | at most 60% | 55.9% (band A) | runs/place-5.rst |
 | core_clk setup after placement | within about 5% (-0.38 ns) | +0.123 ns, every clock met | runs/place-5.rst |
 | setup and hold, both modes, both corners | no negative slack | func, global route: core_clk setup -0.443 ns, hold +0.084 ns, other clocks met; shift not measured | runs/grt-1.rst (commit edaa735) |
 | clock skew, insertion delay | 0.6 ns, 2.7 ns per domain | global route: core_clk 0.650 ns and 2.829 ns (both over), others met | runs/grt-1.rst (commit edaa735) |
