@@ -23,7 +23,63 @@ xcheck:
 CHECK_CLOCKS_ODB ?= build/flow-route/results/ihp-sg13g2/vyborg_crx/base/4_cts.odb
 .PHONY: check-clocks
 check-clocks:
-	CHECK_ODB=$(CHECK_CLOCKS_ODB) CHECK_SDC=constraints/func.sdc CHECK_MODE=func \
+	$(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) CHECK_ODB=$(CHECK_CLOCKS_ODB) CHECK_SDC=constraints/func.sdc CHECK_MODE=func \
 		openroad -exit -threads $(NUM_CORES) flow/checks/check_clocks.tcl
-	CHECK_ODB=$(CHECK_CLOCKS_ODB) CHECK_SDC=constraints/shift.sdc CHECK_MODE=shift \
+	$(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) CHECK_ODB=$(CHECK_CLOCKS_ODB) CHECK_SDC=constraints/shift.sdc CHECK_MODE=shift \
 		openroad -exit -threads $(NUM_CORES) flow/checks/check_clocks.tcl
+
+# Sign-off of the routed block
+# Every result is built again from the sources when its inputs changed, then the
+# sign-off command and the project's own checks run on the final layout. All of
+# them run, and the target fails at the end if any of them failed.
+FINAL = build/flow-route/results/ihp-sg13g2/vyborg_crx/base
+FINAL_REPORTS = build/flow-route/reports/ihp-sg13g2/vyborg_crx/base
+OWN_CHECKS = build/own-checks
+
+.PHONY: signoff power-sources own-checks
+signoff: final power-sources
+	@rm -rf $(OWN_CHECKS)
+	@mkdir -p $(OWN_CHECKS)
+	signoff run signoff/vyborg_crx.toml -j $(NUM_CORES) --out build/signoff \
+		> $(OWN_CHECKS)/signoff.log 2>&1; echo $$? > $(OWN_CHECKS)/signoff.status
+	@tail -60 $(OWN_CHECKS)/signoff.log
+	$(MAKE) --no-print-directory own-checks
+	@test "$$(cat $(OWN_CHECKS)/signoff.status)" = 0
+
+# Feed points for the IR-drop analysis, from the final layout
+power-sources: final
+	POWER_ODB=$(FINAL)/6_final.odb POWER_TOML=signoff/vyborg_crx.power.toml \
+		openroad -exit -threads 1 flow/power_sources.tcl
+
+# The project's own checks on the final layout and netlist
+own-checks:
+	@mkdir -p $(OWN_CHECKS)
+	@for check in floorplan clocks xcheck scan; do \
+		case $$check in \
+		floorplan) $(MAKE) --no-print-directory check-floorplan FLOW_WORK=build/flow-route ;; \
+		clocks) $(MAKE) --no-print-directory check-clocks CHECK_CLOCKS_ODB=$(FINAL)/6_final.odb \
+			CHECK_SPEF=$(FINAL)/6_final.spef ;; \
+		xcheck) bash tests/xcheck/run.sh $(FINAL)/6_final.v build/xcheck-final ;; \
+		scan) tests/scan/run_flush.sh $(FINAL)/6_final.odb $(FINAL_REPORTS)/scan_chains.rpt build/scan-final ;; \
+		esac > $(OWN_CHECKS)/$$check.log 2>&1; \
+		result=$$?; \
+		if [ $$result -eq 0 ]; then echo "PASS $$check"; else echo "FAIL $$check (log $(OWN_CHECKS)/$$check.log)"; fi; \
+	done | tee $(OWN_CHECKS)/summary.txt; \
+	! grep -q '^FAIL' $(OWN_CHECKS)/summary.txt
+
+# Hand-off views
+# The abstract and each corner's timing model are written in sessions of their
+# own, because a session with several corners loaded gives the fast model the
+# slow corner's delays.
+VIEWS = build/views
+.PHONY: views
+views: final
+	@mkdir -p $(VIEWS)
+	cp $(FINAL)/6_final.gds $(VIEWS)/vyborg_crx.gds
+	cp $(FINAL)/6_final.v $(VIEWS)/vyborg_crx.v
+	cp $(FINAL)/6_final.spef $(VIEWS)/vyborg_crx.spef
+	cp constraints/func.sdc constraints/shift.sdc constraints/common.tcl $(VIEWS)/
+	for corner in slow fast; do \
+		VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) openroad -exit -threads $(NUM_CORES) flow/views.tcl \
+			> $(VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done

@@ -41,6 +41,20 @@ set_input_delay -min 0.0 {*}[at_mean_arrival cfg_clk] $axi_inputs
 set_output_delay -max 8.3 {*}[at_mean_arrival cfg_clk] $axi_outputs
 set_output_delay -min 0.0 {*}[at_mean_arrival cfg_clk] $axi_outputs
 
+# Scan ports
+# The chip holds the scan ports static in functional operation. Each is still
+# timed on its chain's clock with the tester's share of shift mode (40% of the
+# period each way), so the flow buffers them and repairs hold on the chain ends.
+set scan_chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk cfg_clk fha_clk fhb_clk air_clk}
+for {set chain 0} {$chain < 10} {incr chain} {
+    set clock [lindex $scan_chain_clocks $chain]
+    set budget [format %.3f [expr {0.4 * [get_property [get_clocks $clock] period]}]]
+    set_input_delay -max $budget {*}[at_mean_arrival $clock] [get_ports "scan_in\[$chain\]"]
+    set_input_delay -min 0.0 {*}[at_mean_arrival $clock] [get_ports "scan_in\[$chain\]"]
+    set_output_delay -max $budget {*}[at_mean_arrival $clock] [get_ports "scan_out\[$chain\]"]
+    set_output_delay -min 0.0 {*}[at_mean_arrival $clock] [get_ports "scan_out\[$chain\]"]
+}
+
 # Chip reset
 # rst_n is asynchronous and reaches only the reset synchronizers, which retime its release.
 # One core cycle bounds its wiring to them.

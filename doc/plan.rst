@@ -734,8 +734,18 @@ VSS stripes 3 um wide every 12 um cross its Metal4 supply stripes. VDD! reaches
 only the 47 um next to the pin edge and VDDARRAY! the 83.6 um beyond, so a 12 um
 pitch reaches both in either orientation, and VDDARRAY! joins VDD. The block's
 supply pins are its TopMetal1 stripes, which the chip top joins from TopMetal2.
-There is no ring, and nothing is drawn on TopMetal2. The static drop has not
-been analysed yet.
+There is no ring, and nothing is drawn on TopMetal2.
+
+The chip top runs its TopMetal2 straps east-west over the block, one VDD and
+one VSS strap in every 150 um, with VDD at y = 45 + 150k um and VSS at
+y = 120 + 150k um from the block's origin. The static drop is analysed with the
+supply fed only where such a strap crosses a TopMetal1 stripe of its own net,
+so the figure includes the drop along the stripes between straps.
+``flow/power_sources.tcl`` writes these feed points from the final layout into
+the sign-off configuration (``make power-sources``). The limit is 2.5% of 1.2 V
+(30 mV) on VDD and on VSS. The block is not partitioned, so the whole limit
+belongs to this level, measured from the TopMetal1 crossings. The chip top's
+own drop above them is not part of it.
 
 Clock structure
 ~~~~~~~~~~~~~~~

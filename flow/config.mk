@@ -45,6 +45,9 @@ export PDN_TCL = flow/pdn.tcl
 export POST_PDN_TCL = flow/grid_check.tcl
 
 # Placement
+# Scan chains are stitched by location after the first global placement, so the
+# final placement sees their wires.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
 export PLACE_DENSITY = 0.56
 

@@ -20,6 +20,14 @@ proc mean_latency {clock} {
     return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 }
 
+proc net_driver {net} {
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
 proc mux_output {port} {
     set block [ord::get_db_block]
     set mux [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
@@ -54,6 +62,35 @@ puts [format "Clock balance: core_clk %.3f ns, cfg_clk %.3f ns mean arrival, %d 
 
 # Setup and hold repair
 repair_timing_helper
+
+# Rebuffer chains
+# The setup repair strung up to 22 rebuffer cells (buf_1) one after another on
+# the crossbar's accumulate path and then left it failing. Every rebuffer cell
+# that drives or is driven by another one is removed, and the repair runs again
+# on the cleaned netlist.
+proc rebuffer_cell {inst} {
+    return [expr {$inst ne "" && [string match rebuffer* [$inst getName]]
+        && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+
+set chained {}
+foreach inst [$block getInsts] {
+    if {![rebuffer_cell $inst]} continue
+    set input_driver [net_driver [[$inst findITerm A] getNet]]
+    set output_net [[$inst findITerm X] getNet]
+    set drives_rebuffer 0
+    foreach iterm [$output_net getITerms] {
+        if {![$iterm isOutputSignal] && [rebuffer_cell [$iterm getInst]]} { set drives_rebuffer 1 }
+    }
+    if {$drives_rebuffer || [rebuffer_cell $input_driver]} { lappend chained [$inst getName] }
+}
+puts "Rebuffer chains: [llength $chained] cells removed"
+# An empty list would make remove_buffers strip every buffer in the design.
+if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+    estimate_parasitics -placement
+    repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -123,6 +123,41 @@ proc move_to_sinks {root_name} {
     return [lmap inst $moved { $inst getName }]
 }
 
+# Link and air reset sources
+# The reset synchronizers of the link and air domains and the monitors' toggle
+# flops are placed with u_reset_ctrl under the north clock pins, far from the rest
+# of their domain, so they were the latest sinks of fhb_clk's tree. Each group,
+# with its tie cells, moves to the centroid of its domain's other clock sinks.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach {domain clock} {fha fha_clk fhb fhb_clk air air_clk} {
+    set pattern "^u_reset_ctrl/u_reset_sync_(watch_)?$domain/|^u_monitor_$domain/toggle\\\$"
+    set sources {}
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [$inst getName]]} { lappend sources $inst }
+    }
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || $inst in $sources} continue
+        lassign [$inst getLocation] inst_x inst_y
+        set x [expr {$x + $inst_x}]
+        set y [expr {$y + $inst_y}]
+        incr count
+    }
+    if {$count == 0 || [llength $sources] == 0} {
+        error "reset trees: no sinks or no reset sources found for $clock"
+    }
+    foreach inst $sources {
+        $inst setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
+        $inst setPlacementStatus PLACED
+    }
+    puts [format "Reset sources: %d cells of %s moved to (%.1f, %.1f) um" [llength $sources] $clock \
+        [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
+}
+
 # Reset nets and their buffers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

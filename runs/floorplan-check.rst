@@ -44,3 +44,30 @@ The grid built without its SRAM part, from the ci-1 tapcell database:
 
 Each run exited with a non-zero status. On the undamaged databases both checks
 pass (ci-1.rst).
+
+Scan chains
+-----------
+
+The check also walks every chain from scan_in to scan_out through SCD and Q,
+across buffers, and names the clock tree of each flop. On the stitched
+placement of the route flow (build/flow-route, RTL of commit c003436) all ten
+chains pass:
+
+.. code-block:: text
+
+   PASS chain/0                881 flops, clock core, reaches scan_out
+   PASS chain/6                728 flops, clock cfg, reaches scan_out
+   PASS chain/9                152 flops, clock air, reaches scan_out
+   PASS chain/cover            6572 scan flops on chains, 0 on none, 0 on several
+
+``tests/cases/bad_chain.tcl`` moves the SCD pin of one link-A receiver flop
+onto the Q net of a link-B receiver flop and writes the copy elsewhere. The
+check then fails, because chain 7 stops there and chain 8's net feeds two SCD
+pins:
+
+.. code-block:: text
+
+   FAIL chain/7                4 flops, clock fha, does not reach scan_out
+   FAIL chain/8                36 flops, clock fhb, does not reach scan_out, net u_fh_rx_b/port_data\[0\] feeds 2 SCD pins
+   FAIL chain/cover            6208 scan flops on chains, 364 on none, 0 on several
+   check_floorplan: 3 failed

@@ -39,6 +39,52 @@ proc overlap {a b} {
     return [expr {$dx > 0 && $dy > 0 ? $dx * $dy : 0.0}]
 }
 
+# SCD pins and the scan_out port that a net reaches, across buffers
+proc chain_links {net port} {
+    set links {}
+    set reached_out 0
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} { set reached_out 1 }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                lappend links $inst
+            } elseif {$pin eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return [list $links $reached_out]
+}
+
+# Clock tree of a flop: the domain of the clock mux that its clock pin reaches
+# through buffers and clock gates
+proc chain_domain {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return none }
+        if {[regexp {^u_reset_ctrl/u_clock_mux_(\w+)/} [$driver getName] -> domain]} { return $domain }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_slgcp_* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|clkbuf)_} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return none
+        }
+    }
+    return none
+}
+
 if {[catch {
     # Utilization at the floorplan
     set block [open_block $floorplan_odb]
@@ -286,6 +332,54 @@ if {[catch {
         result density/$region [expr {$free > 0 && $density <= 60}] \
             [format "%.1f%% (%.0f um2 of cells in %.0f um2 of rows), at most 60" $density $used $free]
     }
+
+    # Scan chains
+    # Each chain runs from scan_in to scan_out through SCD and Q, across buffers,
+    # inside one clock tree, and never ends on a synchronizer's first stage.
+    # Every scan flop is on exactly one chain.
+    set chain_domains {core core core core core core cfg fha fhb air}
+    set on_chain {}
+    for {set chain 0} {$chain < 10} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set flops {}
+        set domains {}
+        set errors {}
+        set reached_out 0
+        while {$net ne "NULL" && [llength $flops] <= 10000} {
+            lassign [chain_links $net "scan_out\[$chain\]"] next reached_out
+            if {$reached_out || [llength $next] == 0} break
+            if {[llength $next] > 1} {
+                lappend errors "net [$net getName] feeds [llength $next] SCD pins"
+                break
+            }
+            set inst [lindex $next 0]
+            lappend flops $inst
+            dict incr on_chain [$inst getName]
+            lappend domains [chain_domain $inst]
+            set net [[$inst findITerm Q] getNet]
+        }
+        set last [lindex $flops end]
+        if {$last ne "" && [regexp {/stage1\$} [$last getName]]} {
+            lappend errors "ends on the synchronizer first stage [$last getName]"
+        }
+        set expected [lindex $chain_domains $chain]
+        set foreign [lsearch -all -inline -not -exact $domains $expected]
+        set ok [expr {$reached_out && [llength $flops] > 0 && [llength $foreign] == 0 && [llength $errors] == 0}]
+        result chain/$chain $ok [format "%d flops, clock %s, %s%s%s" [llength $flops] $expected \
+            [expr {$reached_out ? "reaches scan_out" : "does not reach scan_out"}] \
+            [expr {[llength $foreign] ? ", [llength $foreign] flops on other trees" : ""}] \
+            [expr {[llength $errors] ? ", [join $errors {, }]" : ""}]]
+    }
+    set missed 0
+    set twice 0
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] eq "NULL"} continue
+        set count [expr {[dict exists $on_chain [$inst getName]] ? [dict get $on_chain [$inst getName]] : 0}]
+        if {$count == 0} { incr missed }
+        if {$count > 1} { incr twice }
+    }
+    result chain/cover [expr {$missed == 0 && $twice == 0 && [dict size $on_chain] > 0}] \
+        [format "%d scan flops on chains, %d on none, %d on several" [dict size $on_chain] $missed $twice]
 } message]} {
     result read 0 "could not be read: $message"
 }
