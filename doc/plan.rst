@@ -634,6 +634,17 @@ weights are -1/8, 3/4 and 3/8, so the I samples -32768, 32767, 32767 give
 40,959 (the integer formulas above give the same), and the output saturates
 to 32767.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit c003436. The outline follows from that netlist:
+after scan replacement the floorplan hook measures 51,027 cells of 824,064 um2,
+and with the eight SRAMs (770,133 um2) at 53% utilization and 1.8:1 the core is
+2,330.88 x 1,292.76 um and the die, with its 4.8 um and 3.78 um margins,
+2,340.48 x 1,300.32 um (3.043 mm2). From now on an RTL change needs a reason
+from a report, a review or a failing test, and each one is listed here with
+that reason.
+
 Floorplan
 ---------
 
@@ -644,9 +655,9 @@ cells after scan replacement, so the size follows the netlist:
 .. code-block:: text
 
    core area   = (cell area + SRAM area) / 0.53
-               = (817,429 + 770,133) um2 / 0.53 = 2.995 mm2     (ci-1)
-   core        = 2,324.16 x 1,288.98 um
-   die         = 2,333.76 x 1,296.54 um (1.800:1)
+               = (824,064 + 770,133) um2 / 0.53 = 3.008 mm2     (c003436)
+   core        = 2,330.88 x 1,292.76 um
+   die         = 2,340.48 x 1,300.32 um (1.800:1)
 
 The eight SRAMs (702.83 x 136.97 um each) stand in four rows of two, 20 um
 apart, 40 um in from the west edge. The west channel carries the link clocks

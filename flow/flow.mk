@@ -76,7 +76,7 @@ cts grt route final grt-picture: FLOW_WORK = $(ROUTE_WORK)
 ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config_route.mk \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-CTS_INPUTS = flow/config_route.mk flow/reset_trees.tcl flow/cts_repair.tcl flow/stage_report.tcl $(CONSTRAINTS)
+CTS_INPUTS = flow/config_route.mk flow/reset_trees.tcl flow/cts_repair.tcl flow/shift_hold.tcl flow/stage_report.tcl $(CONSTRAINTS)
 GRT_INPUTS = flow/config_route.mk flow/grt_layers.tcl flow/grt_report.tcl flow/stage_report.tcl
 ROUTE_INPUTS = flow/config_route.mk
 
@@ -84,7 +84,8 @@ ROUTE_INPUTS = flow/config_route.mk
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(STAMPS)/place,$(RESULTS)/4_cts.odb,\
-		$(ORFS_ROUTE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts)
+		$(ORFS_ROUTE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts && \
+		$(ORFS_ROUTE) run RUN_SCRIPT=flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold)
 
 grt: cts
 	$(call run_stage,grt,$(GRT_INPUTS),$(STAMPS)/cts,$(RESULTS)/5_1_grt.odb,\
