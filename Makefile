@@ -35,12 +35,14 @@ check-clocks:
 FINAL = build/flow-route/results/ihp-sg13g2/vyborg_crx/base
 FINAL_REPORTS = build/flow-route/reports/ihp-sg13g2/vyborg_crx/base
 OWN_CHECKS = build/own-checks
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff power-sources own-checks
 signoff: final power-sources
 	@rm -rf $(OWN_CHECKS)
 	@mkdir -p $(OWN_CHECKS)
-	signoff run signoff/vyborg_crx.toml -j $(NUM_CORES) --out build/signoff \
+	signoff run signoff/vyborg_crx.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff \
 		> $(OWN_CHECKS)/signoff.log 2>&1; echo $$? > $(OWN_CHECKS)/signoff.status
 	@tail -60 $(OWN_CHECKS)/signoff.log
 	$(MAKE) --no-print-directory own-checks

@@ -4,12 +4,12 @@ include flow/config.mk
 
 # Clock tree
 # The Liberty fanout limit of 8 holds on clock nets too, so a leaf buffer takes
-# at most 8 sinks, and the root gets repeaters every CTS_BUF_DISTANCE. A buf_16
-# drives 400 um of clock wire in about 40 ps, far less than a repeater's own
-# delay, and core_clk's trunk to the west end of band B is about 2,500 um.
+# at most 8 sinks, and the root gets repeaters every CTS_BUF_DISTANCE. With
+# 100 um core_clk's insertion was 2.82 ns and with 200 um 2.55 ns, but 400 um
+# gave 2.75 ns, because the tree's estimate of 2.5 ohm/um makes such a span slow.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 400
+export CTS_BUF_DISTANCE = 200
 
 # Reset release trees, built ahead of the clock tree
 export PRE_CTS_TCL = flow/reset_trees.tcl

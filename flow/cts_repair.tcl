@@ -3,6 +3,18 @@
 # Constraints with the tree
 # The port budgets count from the registers' mean clock arrival, which exists only
 # now, so the functional constraints are read again with propagated clocks.
+# Every flop and SRAM clock pin must be on a tree
+set unclocked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach pin {CLK A_CLK B_CLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} { lappend unclocked [$inst getName]/$pin }
+    }
+}
+if {[llength $unclocked] > 0} {
+    error "clock tree: [llength $unclocked] clock pins left unconnected: [lrange $unclocked 0 9]"
+}
+
 set ::clock_tree_built 1
 source $::env(TREE_SDC_FILE)
 estimate_parasitics -placement
@@ -61,6 +73,9 @@ puts [format "Clock balance: core_clk %.3f ns, cfg_clk %.3f ns mean arrival, %d 
     $core_mean $cfg_mean $pads $early]
 
 # Setup and hold repair
+# Setup reads about 0.6 ns worse at global route than here and the repair there
+# is slow, so the tree stage repairs to 0.3 ns of margin.
+set ::env(SETUP_SLACK_MARGIN) 0.3
 repair_timing_helper
 
 # Rebuffer chains

@@ -150,9 +150,14 @@ foreach {domain clock} {fha fha_clk fhb fhb_clk air air_clk} {
     if {$count == 0 || [llength $sources] == 0} {
         error "reset trees: no sinks or no reset sources found for $clock"
     }
+    # The cells are set 4 um apart, because the tree builder dropped the clock
+    # pins of flops that were stacked on one point.
+    set step [expr {4 * $dbu}]
+    set index 0
     foreach inst $sources {
-        $inst setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
+        $inst setLocation [expr {round($x / $count + $index * $step)}] [expr {round($y / $count)}]
         $inst setPlacementStatus PLACED
+        incr index
     }
     puts [format "Reset sources: %d cells of %s moved to (%.1f, %.1f) um" [llength $sources] $clock \
         [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]

@@ -39,7 +39,7 @@ proc overlap {a b} {
     return [expr {$dx > 0 && $dy > 0 ? $dx * $dy : 0.0}]
 }
 
-# SCD pins and the scan_out port that a net reaches, across buffers
+# SCD pins and the scan_out port that a net reaches, across buffers and delay cells
 proc chain_links {net port} {
     set links {}
     set reached_out 0
@@ -54,7 +54,7 @@ proc chain_links {net port} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SCD"} {
                 lappend links $inst
-            } elseif {$pin eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|clkbuf|dlygate)} [[$inst getMaster] getName]]} {
                 lappend nets [[$inst findITerm X] getNet]
             }
         }
