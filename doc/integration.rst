@@ -72,14 +72,44 @@ Test mode
 
 For scan shift, hold test_mode and scan_en high and clock scan_clk at up to
 25 MHz. Every domain then runs on scan_clk, every clock gate is open and every
-reset is held off. The ten chains will run from scan_in[i] to scan_out[i],
-each inside one clock tree. They are not stitched yet, and scan_out is tied
-low until they are.
+reset is held off. The ten chains run from scan_in[i] to scan_out[i], each
+inside one clock tree, so no lockup latch is needed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock tree
+     - flops per chain
+   * - 0 to 5
+     - core_clk
+     - 881 or 882
+   * - 6
+     - cfg_clk
+     - 728
+   * - 7
+     - fha_clk
+     - 202
+   * - 8
+     - fhb_clk
+     - 202
+   * - 9
+     - air_clk
+     - 152
+
+The flow stitches them by location after global placement and writes the
+order into its scan_chains.rpt. In functional mode the chip holds scan_in low
+and leaves scan_out unread.
 
 Hand-off views
 --------------
 
-The constraints are constraints/func.sdc and constraints/shift.sdc. The
-supply pins are the TopMetal1 stripes, to be joined from TopMetal2. Signals use
-Metal2 to Metal5, and nothing is drawn on TopMetal2. GDS, LEF, Liberty,
-netlist and SPEF are not built yet.
+The constraints are constraints/func.sdc and constraints/shift.sdc, which
+both source constraints/common.tcl. The supply pins are the TopMetal1 stripes,
+to be joined from TopMetal2 straps that run east-west, one VDD and one VSS
+strap in every 150 um (doc/plan.rst, Power grid). Signals use Metal2 to
+Metal5, and nothing is drawn on TopMetal2. ``make views`` writes the GDS, the
+abstract LEF, a Liberty timing model of the functional mode for the slow and
+the fast corner (each from a session of its own), the final netlist, its SPEF
+and the SDC into build/views. The views come from a layout that is not signed
+off (README.md).

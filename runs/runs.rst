@@ -22,4 +22,8 @@ place-5                   global placement    0.123     0.00      -0.358     0.0
 cts-1 (cts-1)             clock tree          -0.319    -0.41     0.097      n/a       not run    996,536
 cts-2 (cts-1)             clock tree          -0.271    -0.29     0.100      n/a       not run    990,925
 grt-1                     global route        -0.443    -17.53    0.084      0         not run    1,015,195
+place-6 (cts-4)           global placement    0.138     0.00      -0.355     0.100     not run    857,309
+cts-3                     clock tree          0.039     0.00      0.100      n/a       not run    950,399
+cts-4                     clock tree          0.109     0.00      0.098      n/a       not run    958,587
+grt-2                     global route        -1.867    -4.76     0.004      0         not run    987,366
 ========================  ==================  ========  ========  =========  ========  =========  ==========
