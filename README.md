@@ -16,61 +16,61 @@ The picture is the placed design of run ci-1 (runs/ci-1.rst): the eight SRAMs
 in outline, the rate loop green, the Farrow blue, the crossbar purple, the
 output FIFO cyan and the register file pink.
 
-**The design is not signed off.** The CI flow stops at global placement. A
-separate flow (`make cts`, `make grt`) has taken commit edaa735's RTL through
-clock trees and global routing, where core_clk still misses setup. Detailed
-routing, GDS and a whole sign-off run are still to come.
+**The design is not signed off.** The RTL is frozen at commit c003436
+(doc/plan.rst, RTL freeze). The flow now runs through scan stitching, clock and
+reset trees, shift-mode hold repair, global and detailed routing
+(build/flow-route), but no whole sign-off run has been made yet, so no item of
+the sign-off stands in signoff/pending.
 
 ## Targets and results
 
-Figures from commit d02a27e and later unless a run is named. "Not measured"
-means the stage that gives the figure has not been run yet.
+"Not measured" means the stage that gives the figure has not been run yet.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | route throughput (`bench_route_msps`) | at least 122.88 Msps | 122.88 | signoff bench, test=workload |
 | relock after a clock return (`bench_relock_us`) | at most 20 us | 17.16 | signoff bench, test=restart |
 | latency change across a stop (`bench_latency_shift_samples`) | at most 1.0 air sample | 0.11 | signoff bench, test=restart |
-| mutants caught | 85% of 30, 70% of 20 | 90%, 90% | signoff mutants (commit 4c1e7af) |
-| line and branch coverage | 90% each | 100%, 99.6% | signoff coverage (commit ad8605d) |
-| size | about 32,000 instances | 47,705 at synthesis | runs/place-5.rst |
-| utilization at the floorplan | 53% | 52.91% | runs/place-5.rst, floorplan check |
-| outline | 1.8:1, east-west | 1.800:1 (2,340.48 x 1,300.32 um die) | runs/place-5.rst |
-| region density before the tree | at most 60% | 55.9% (band A) | runs/place-5.rst |
-| core_clk setup after placement | within about 5% (-0.38 ns) | +0.123 ns, every clock met | runs/place-5.rst |
-| setup and hold, both modes, both corners | no negative slack | func, global route: core_clk setup -0.443 ns, hold +0.084 ns, other clocks met; shift not measured | runs/grt-1.rst (commit edaa735) |
-| clock skew, insertion delay | 0.6 ns, 2.7 ns per domain | global route: core_clk 0.650 ns and 2.829 ns (both over), others met | runs/grt-1.rst (commit edaa735) |
-| recovery and removal, reset arrival spread | met, 1.0 ns | global route: recovery +4.46 ns, removal +0.19 ns, spread 0.573 ns at most | runs/grt-1.rst (commit edaa735) |
+| restart test on the netlists | passes | passes on the synthesized and the placed netlist (gatesim, 16 of 16) | signoff gatesim on the stitched placement of c867c70 |
+| mutants caught | 85% of 30, 70% of 20 | 93.3%, 90% | signoff mutants, CI of c867c70 |
+| line and branch coverage | 90% each | 100%, 99.6% | signoff coverage, CI of c867c70 |
+| size | about 32,000 instances | 47,697 at synthesis | signoff size, c003436's RTL |
+| utilization at the floorplan | 53% | 52.9% | floorplan check, runs/floorplan-check.rst |
+| outline | 1.8:1, east-west | 1.800:1 (2,340.48 x 1,300.32 um die) | floorplan check |
+| region density before the tree | at most 60% | 54.2% (band A) | floorplan check on the stitched placement |
+| scan chains | ten, one tree each | ten, 152 to 882 flops, flush passes | floorplan check, scan flush on cts-4 (runs/cts-4.rst) |
+| setup and hold, both modes, both corners | no negative slack | func, global route: core_clk setup -1.867 ns (9 endpoints), hold +0.004 ns, other clocks met; shift hold repaired to +0.100 ns after the tree | runs/grt-2.rst |
+| clock skew, insertion delay | 0.6 ns, 2.7 ns per domain | global route: core_clk 0.591 ns and 2.734 ns, cfg_clk 0.271 ns and 2.844 ns (insertion over), others met | runs/grt-2.rst |
+| recovery and removal, reset arrival spread | met, 1.0 ns | global route: recovery +4.03 ns, removal +0.50 ns, spread 0.868 ns at most | runs/grt-2.rst |
+| detailed routing | no violation | 0 violations after 30 minutes, antennas open | runs/route-1.rst |
 | static IR drop | 2.5% per rail | not measured | |
-| restart test on the final netlist | passes | not run | |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the design review
 table (doc/design_review.rst), the reference model, every RTL unit at full
-size, the top-level testbench (`signoff run ... --only lock,design,bench,
-mutants,coverage` passes), the constraints for both modes, and the flow through
-global placement with the floorplan check and the early sign-off.
+size, the top-level testbench, coverage in CI, the constraints for both modes,
+scan stitching with its chain check and flush simulation, the clock and reset
+trees with the project's balancing, the shift-mode hold repair, the flow through
+detailed routing, and the sign-off configuration for crossings, structure,
+inserted scan ports and the supply feed points (crossings, structure, equiv,
+rtl, size and gatesim pass on the stitched placement).
 
 Open:
 
-- Timing closure after the tree: core_clk misses by 0.443 ns at global route
-  in the crossbar's accumulate stage, and its insertion and skew are over.
-  Detailed routing, GDS and the hand-off views.
-- Scan chains: stitching and the flush simulation work on a placed design
-  (runs/scan-1.rst), but are not in the flow yet, so scan_out is still tied
-  low in the flow's netlist.
+- The whole sign-off run (`make signoff`) has not been made. The flow's own
+  antenna check and repair spend about 27 minutes per pass on one thread,
+  because scan_en reaches 6,680 pins without a buffer tree (the resizer leaves
+  nets under case analysis alone).
+- core_clk misses setup by 1.867 ns at global route on the rate loop's read
+  address, behind a route about three times the placement's estimate.
+- core_clk and cfg_clk insertion is over 2.7 ns. The tree's root and repeater
+  spacing give about 0.4 ns back in trials (runs/grt-2.rst), not yet in the flow.
 - The plan's unit regions: without fences the rate loop lands in band A and
-  the Farrow in band B. Fencing the plan's units east overfills the east
-  region (runs/place-regions.rst).
-- The size is about 47,000 instances against the 32,000 of the requirements,
+  the Farrow in band B (runs/place-regions.rst).
+- The size is about 47,700 instances against the 32,000 of the requirements,
   at the smallest accepted interpolator order (doc/plan.rst, Sizing).
-- The project's own checks on the final layout. The four-state reset check
-  (`make xcheck`, runs/xcheck-1.rst) passes on the synthesized netlist, and
-  the skew, insertion and reset spread check (`make check-clocks`,
-  runs/check-clocks-1.rst) runs on a first tree, where core_clk's insertion
-  and every reset spread still miss. The scan flush, the IR drop and the whole
-  sign-off run are still to come.
+- IR drop, DRC, LVS and the hand-off views of a final layout.
 
 ## Layout of the repository
 
@@ -80,8 +80,9 @@ Open:
 | model/ | the cycle-level reference model |
 | tb/ | the top-level testbench (tb/README.rst lists its runs) |
 | constraints/ | SDC for the func and shift modes |
-| flow/ | ORFS settings and the project's hooks, flow/checks/ the floorplan check |
-| signoff/ | the sign-off configuration and its locked limits |
+| flow/ | ORFS settings and the project's hooks; flow/checks/ the floorplan and clock checks |
+| signoff/ | the sign-off configuration, its locked limits and the supply feed points |
+| tests/ | the scan flush and four-state reset simulations, and inputs that the checks were seen to fail on |
 | doc/ | specification, interface, design review |
 | runs/ | run records and the runs table (runs/runs.rst) |
 
@@ -99,9 +100,21 @@ Verilator, Icarus Verilog and KLayout, with the IHP SG13G2 kit in
     make ci
 
 It runs `signoff run signoff/vyborg_crx.toml --only lock,design,bench,mutants,coverage`,
-then synthesis, floorplan and global placement, the floorplan check and
-`signoff run --early` on the placed database (about 20 minutes on 8 threads).
-Single stages are `make synth`, `make floorplan`, `make place`,
-`make check-floorplan`, `make early` and `make function`, and the own checks
-are `make xcheck` and `make check-clocks`. Each stage is redone
-only when the content of its inputs changes.
+then synthesis, floorplan, scan stitching and global placement, the floorplan
+and scan chain check and `signoff run --early` on the placed database (about
+20 minutes on 8 threads). Single stages are `make synth`, `make floorplan`,
+`make place`, `make check-floorplan`, `make early` and `make function`.
+
+`make signoff` builds the routed block in build/flow-route (`make cts`,
+`make grt`, `make route`, `make final`: clock and reset trees, shift-mode hold
+repair, global and detailed routing, fill cells, GDS), writes the supply feed
+points (`make power-sources`), runs `signoff run signoff/vyborg_crx.toml` and
+then the project's own checks on the final layout (`make own-checks`): the
+floorplan and scan chain check, skew, insertion delay and reset release spread
+in both modes (`make check-clocks`), the four-state reset simulation of the
+final netlist (`make xcheck`) and the scan flush through every chain
+(`make scan-flush`). `make views` writes the hand-off views (GDS, abstract LEF,
+Liberty for the slow and fast corners, netlist, SPEF and the SDC of both
+modes) into build/views.
+
+Each stage is redone only when the content of its inputs changes.
