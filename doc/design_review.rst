@@ -95,14 +95,15 @@ that covers it. Bench runs are named by their plusargs (tb/README.rst).
      - minor
      - Both output FIFO pointers count frames with a 3-bit Gray code, and the
        air side steps through a frame's words itself.
-     - test=restart; the sign-off crossings check is not run yet
+     - test=restart; sign-off crossings check on the stitched placement
+       (passes)
    * - 11
      - The replicated core reset registers are scan flops, so a bypass inside
        the synchronizer would let a shifted 0 clear a whole region.
      - minor
      - The bypass acts at each replica's output.
-     - scan flush simulation through every chain (not written yet, the
-       chains are not stitched)
+     - scan flush simulation through every chain (passes on the tree
+       database, runs/cts-4.rst)
    * - 12
      - Changing a running route's stream ID from 01 to 10 can be seen as 00
        or 11 for one link edge, and one word of another stream is stored.
@@ -116,8 +117,9 @@ that covers it. Bench runs are named by their plusargs (tb/README.rst).
      - minor
      - The toggle flop is reset through its own synchronizer on the watched
        clock, driven by rst_n alone.
-     - sign-off slack (recovery and removal) and crossings checks (not run
-       yet)
+     - sign-off crossings check on the stitched placement (passes);
+       recovery and removal in the flow's reports at global route (met,
+       runs/grt-2.rst); sign-off slack not run yet
    * - 14
      - The detector compared fill plus elapsed time with D but left out the
        accumulator's fraction, so a correctly started route read an error of

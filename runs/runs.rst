@@ -26,4 +26,5 @@ place-6 (cts-4)           global placement    0.138     0.00      -0.355     0.1
 cts-3                     clock tree          0.039     0.00      0.100      n/a       not run    950,399
 cts-4                     clock tree          0.109     0.00      0.098      n/a       not run    958,587
 grt-2                     global route        -1.867    -4.76     0.004      0         not run    987,366
+signoff-1                 detailed route      -4.758    -53.85    -0.158     0         0 (router)  987,370
 ========================  ==================  ========  ========  =========  ========  =========  ==========

@@ -19,8 +19,11 @@ output FIFO cyan and the register file pink.
 **The design is not signed off.** The RTL is frozen at commit c003436
 (doc/plan.rst, RTL freeze). The flow now runs through scan stitching, clock and
 reset trees, shift-mode hold repair, global and detailed routing
-(build/flow-route), but no whole sign-off run has been made yet, so no item of
-the sign-off stands in signoff/pending.
+(build/flow-route). The first routed layout was checked by part of the sign-off
+(runs/signoff-1.rst): setup -4.758 ns, hold -0.158 ns, clock slew, fanout and
+scan_en's slew miss, 103 antenna violations remain; IR drop, routing, grid,
+crossings, equivalence and the gate-level bench pass. No whole sign-off run has
+been made yet, so no item stands in signoff/pending.
 
 ## Targets and results
 
@@ -42,8 +45,9 @@ the sign-off stands in signoff/pending.
 | setup and hold, both modes, both corners | no negative slack | func, global route: core_clk setup -1.867 ns (9 endpoints), hold +0.004 ns, other clocks met; shift hold repaired to +0.100 ns after the tree | runs/grt-2.rst |
 | clock skew, insertion delay | 0.6 ns, 2.7 ns per domain | global route: core_clk 0.591 ns and 2.734 ns, cfg_clk 0.271 ns and 2.844 ns (insertion over), others met | runs/grt-2.rst |
 | recovery and removal, reset arrival spread | met, 1.0 ns | global route: recovery +4.03 ns, removal +0.50 ns, spread 0.868 ns at most | runs/grt-2.rst |
-| detailed routing | no violation | 0 violations after 30 minutes, antennas open | runs/route-1.rst |
-| static IR drop | 2.5% per rail | not measured | |
+| detailed routing | no violation | 0 router violations, 103 antenna violations | runs/signoff-1.rst |
+| static IR drop | 2.5% per rail | 0.18% VDD, 0.13% VSS at 86.8 mW | runs/signoff-1.rst (partial sign-off) |
+| setup and hold after routing | no negative slack | setup -4.758 ns (114 endpoints), hold -0.158 ns (55) | runs/signoff-1.rst |
 
 ## What is closed and what is open
 
