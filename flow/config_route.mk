@@ -4,15 +4,22 @@ include flow/config.mk
 
 # Clock tree
 # The Liberty fanout limit of 8 holds on clock nets too, so a leaf buffer takes
-# at most 8 sinks, and the root gets repeaters every CTS_BUF_DISTANCE. With
-# 100 um core_clk's insertion was 2.82 ns and with 200 um 2.55 ns, but 400 um
-# gave 2.75 ns, because the tree's estimate of 2.5 ohm/um makes such a span slow.
+# at most 8 sinks, and the root gets repeaters every CTS_BUF_DISTANCE. On one
+# placement the tree's estimate of core_clk's latest arrival was 2.90 ns with
+# 200 um and 2.75 ns with 400 um.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 200
+export CTS_BUF_DISTANCE = 400
 
-# Reset release trees, built ahead of the clock tree
-export PRE_CTS_TCL = flow/reset_trees.tcl
+# Reset and scan enable trees and register moves, ahead of the clock tree
+export PRE_CTS_TCL = flow/pre_cts.tcl
+
+# Design repair
+# Slew and capacitance at extraction came out above the placement estimate (74
+# capacitance misses on the routed layout against 19 found at global route), so
+# the repair keeps 20% in hand.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Timing repair after the tree
 # The constraints are read again once the tree exists, because the port budgets

@@ -22,10 +22,7 @@ estimate_parasitics -placement
 source flow/stage_report.tcl
 report_stage 4_cts_tree
 
-# core_clk and cfg_clk balance
-# The tree builder sizes each clock alone, and cfg_clk's 700 sinks came out about
-# 1.2 ns earlier than core_clk's 5,200. The earlier clock gets buffers right after
-# its clock mux until the mean arrivals are within 0.1 ns.
+# Tree helpers
 proc mean_latency {clock} {
     sta::worst_slack_cmd max
     set latencies [sink_latencies [get_clocks $clock]]
@@ -50,6 +47,71 @@ proc mux_output {port} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Clock roots
+# The tree builder puts its latency-matching delay buffers (delaybuf_*) right
+# behind the clock mux and in chains, and leaves the mux (mux2_2) to drive the
+# trunk. On core_clk that cost about 0.23 ns of insertion on every sink. The delay
+# buffers on the mux output and all but the last of each chain are removed, and a
+# buf_16 beside the mux drives the trunk.
+proc delay_buffer {inst} {
+    return [expr {$inst ne "" && [string match delaybuf_* [$inst getName]]}]
+}
+
+foreach port {core_clk cfg_clk} {
+    lassign [mux_output $port] mux net
+    set removed {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [delay_buffer [$iterm getInst]]} { lappend removed [[$iterm getInst] getName] }
+    }
+    foreach inst [$block getInsts] {
+        if {![delay_buffer $inst] || [$inst getName] in $removed} continue
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {![$iterm isOutputSignal] && [delay_buffer [$iterm getInst]]} { lappend removed [$inst getName] ; break }
+        }
+    }
+    # Only the delay buffers of this clock, and never an empty list.
+    set removed [lsearch -all -inline -glob $removed *_$port]
+    if {[llength $removed] > 0} { remove_buffers {*}$removed }
+
+    lassign [mux_output $port] mux net
+    lassign [$mux getLocation] x y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads [$iterm getName] }
+    }
+    insert_buffer -net [$net getName] -load_pins $loads -buffer_cell sg13g2_buf_16 \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_root_$port -net_name clock_root_${port}_net
+    puts "Clock roots: $port, removed [llength $removed] delay buffers ($removed), root buffer added"
+}
+estimate_parasitics -placement
+
+# Fanout of the tree
+# The tree builder left air_clk's first branch buffers with 16 loads each, and
+# the Liberty limit is 8. Such loads are split by position into groups of 8, each
+# behind a copy of the driver at its centroid.
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    set loads [net_loads $net]
+    if {[llength $loads] <= $::reset_fanout} continue
+    set index 0
+    foreach cluster [split_sinks $loads] {
+        insert_buffer -net [$net getName] -load_pins [lmap item $cluster { lindex $item 0 }] \
+            -buffer_cell [[$driver getMaster] getName] -location [centroid $cluster] \
+            -buffer_name [$driver getName]_split_$index -net_name [$net getName]_split_$index
+        incr index
+    }
+    puts "Clock fanout: [$driver getName] drove [llength $loads] loads, split into $index"
+}
+estimate_parasitics -placement
+
+# core_clk and cfg_clk balance
+# The tree builder sizes each clock alone, and cfg_clk's 700 sinks came out about
+# 1.2 ns earlier than core_clk's 5,200. The earlier clock gets buffers right after
+# its clock mux until the mean arrivals are within 0.1 ns.
 set core_mean [mean_latency core_clk]
 set cfg_mean [mean_latency cfg_clk]
 set early [expr {$core_mean > $cfg_mean ? "cfg_clk" : "core_clk"}]

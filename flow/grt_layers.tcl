@@ -10,8 +10,3 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-
-# Antenna repair
-# At global route each round of repair_antennas spent about 27 minutes checking
-# the nets on one thread, so the repair is left to the detailed router's stage.
-unset -nocomplain ::env(MAX_REPAIR_ANTENNAS_ITER_GRT)

@@ -1,4 +1,4 @@
-# Reset release trees
+# Buffer trees for resets
 
 # The placer's fanout repair leaves each domain reset as a chain of small buffers,
 # so the release reached the near and far flops up to 3 ns apart. Each reset net
@@ -59,7 +59,7 @@ proc net_loads {net} {
     return $loads
 }
 
-proc build_reset_tree {root_name tag} {
+proc build_reset_tree {root_name tag {root_location {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
@@ -70,7 +70,7 @@ proc build_reset_tree {root_name tag} {
         set cell [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
         set index 0
         foreach cluster [split_sinks $loads] {
-            set name reset_${tag}_${level}_$index
+            set name ${tag}_${level}_$index
             insert_buffer -net $root_name -load_pins [lmap item $cluster { lindex $item 0 }] \
                 -buffer_cell $cell -location [centroid $cluster] -buffer_name $name -net_name ${name}_net
             incr index
@@ -78,20 +78,21 @@ proc build_reset_tree {root_name tag} {
         set loads [net_loads [$block findNet $root_name]]
         incr level
         if {[llength $loads] <= $::reset_fanout && [llength $loads] > 1} {
-            set name reset_${tag}_top
+            set name ${tag}_top
             insert_buffer -net $root_name -load_pins [lmap item $loads { lindex $item 0 }] \
                 -buffer_cell sg13g2_buf_16 -location [centroid $loads] -buffer_name $name -net_name ${name}_net
             set loads [net_loads [$block findNet $root_name]]
         }
     }
 
-    # Root buffer beside the driver, which is a small gate
-    set driver [net_driver [$block findNet $root_name]]
-    lassign [$driver getLocation] x y
-    set name reset_${tag}_root
+    # Root buffer beside the driver, which is a small gate or a port
+    if {$root_location eq ""} {
+        lassign [[net_driver [$block findNet $root_name]] getLocation] x y
+        set root_location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    set name ${tag}_root
     insert_buffer -net $root_name -load_pins [lmap item $loads { lindex $item 0 }] \
-        -buffer_cell sg13g2_buf_16 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name $name -net_name ${name}_net
+        -buffer_cell sg13g2_buf_16 -location $root_location -buffer_name $name -net_name ${name}_net
     return $level
 }
 
@@ -199,7 +200,7 @@ foreach root $roots {
     set sinks [llength [net_loads [$block findNet $root]]]
     dict set root_sinks $root [lmap item [net_loads [$block findNet $root]] { lindex $item 0 }]
     set moved [move_to_sinks $root]
-    set levels [build_reset_tree $root $tag]
+    set levels [build_reset_tree $root reset_$tag]
     puts "Reset trees: $root, $sinks sinks, $levels levels below the root buffer, moved $moved"
 }
 
