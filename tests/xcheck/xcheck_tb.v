@@ -88,11 +88,12 @@ module xcheck_tb;
         .axi_rready  (1'b0)
     );
 
-    // Every output is a control output here except the data buses, which
-    // must still be zero after reset
-    wire [80:0] outputs = {scan_out, tdm_data, tdm_sid, tdm_valid, tdm_frame,
+    // Every output but scan_out is checked, the data buses included, which must
+    // be zero after reset. In functional mode scan_out shows the last flop of
+    // each chain, and some chains end on data flops that have no reset.
+    wire [76:0] outputs = {tdm_data, tdm_sid, tdm_valid, tdm_frame,
                            axi_awready, axi_wready, axi_bresp, axi_bvalid,
-                           axi_arready, axi_rdata[0], axi_rresp, axi_rvalid};
+                           axi_arready, axi_rdata, axi_rresp, axi_rvalid};
 
     // Sampled on the falling core edge, from 200 ns after reset ends
     always @(negedge core_clk) begin
