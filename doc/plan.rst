@@ -765,4 +765,27 @@ Every clock enters on the north edge and passes its domain's clock mux in the
 reset control near the pins. core_clk and cfg_clk are balanced to each other,
 because the core reads the register file directly. The link clocks run down
 the west channel to their receivers and the write ports of their band's SRAMs.
-air_clk feeds the TDM side at the east edge. The trees are not built yet.
+air_clk feeds the TDM side at the east edge.
+
+The trees are built by OpenROAD's tree builder with leaf clusters of at most 8
+sinks, because the Liberty fanout limit of 8 also holds on clock nets, and
+repeaters every 400 um on the trunks. Our tree stage then reworks the roots and
+the balance:
+
+* The builder's delay buffers right behind the core_clk and cfg_clk muxes, and
+  all but the last of each chain of them, are removed, and a buf_16 next to each
+  mux drives its trunk, since the mux2_2 alone drove the trunk slowly.
+* A branch buffer with more than 8 loads (air_clk had two with 16) gets its
+  loads split by position behind copies of itself.
+* The earlier of core_clk and cfg_clk gets buf_16 stages behind its mux until
+  their mean sink arrivals are within 0.1 ns.
+* In shift mode scan_clk reaches every tree through its mux. The link and air
+  trees are shorter than core_clk's, so delay cells on scan_clk's input of their
+  muxes bring each tree's mean arrival within 0.1 ns of core_clk's. The
+  functional clocks do not pass through them.
+
+Before the tree, every domain reset and scan_en get buffer trees of their own
+(fanout 8, buf_4 leaves). Both are held constant in one mode or the other, so
+the resizer does not buffer them. A register whose output reaches only SRAM
+inputs and scan inputs is moved next to the gate that drives its data input,
+so that the long wire across the SRAM rows is on the side with slack.

@@ -90,10 +90,11 @@ The project's own checks on this layout
      FAIL reset_spread/core_clk  2.644 ns over 1555 flops, limit 1.0
    check_clocks shift: core_clk 0.709 ns / 3.657 ns, cfg_clk and fhb_clk insertion over 2.7 ns
 
-The four-state check reads X on two bits of tdm_data at every sample after
-reset on the final netlist, where it passed on the synthesized one
-(runs/xcheck-1.rst); the cause was not looked into. The core reset's spread
-grew from 0.868 ns at global route to 2.644 ns with extracted parasitics.
+The four-state check read unknown bits at every sample after reset on the final
+netlist, where it passed on the synthesized one (runs/xcheck-1.rst). The record
+first named two tdm_data bits. They were scan_out[2] and scan_out[5], misread
+because of the testbench's padded vector (runs/xcheck-2.rst). The core reset's
+spread grew from 0.868 ns at global route to 2.644 ns with extracted parasitics.
 
 Diagnosis and next steps
 ------------------------
