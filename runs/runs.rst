@@ -5,7 +5,8 @@ Setup slack is core_clk's at the slow corner, the worst clock in every run. Hold
 is the worst of all clocks at the fast corner, with ideal clocks and before any
 repair. Overflow is global placement's final density overflow up to ci-1, and the
 global route's overflow from grt-1 on. Hold after the tree is with propagated
-clocks and after repair. Area is the standard cells' (the SRAMs add 770,133 um2).
+clocks and after repair. A DRC count marked DRT is the detailed router's own
+count. Area is the standard cells' (the SRAMs add 770,133 um2).
 
 ========================  ==================  ========  ========  =========  ========  =========  ==========
 run                       stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC count  area (um2)
@@ -26,5 +27,8 @@ place-6 (cts-4)           global placement    0.138     0.00      -0.355     0.1
 cts-3                     clock tree          0.039     0.00      0.100      n/a       not run    950,399
 cts-4                     clock tree          0.109     0.00      0.098      n/a       not run    958,587
 grt-2                     global route        -1.867    -4.76     0.004      0         not run    987,366
-signoff-1                 detailed route      -4.758    -53.85    -0.158     0         0 (router)  987,370
+signoff-1                 detailed route      -4.758    -53.85    -0.158     0         0 (DRT)     987,370
+cts-5 (signoff-2)         clock tree          0.189     0.00      0.081      n/a       not run    980,504
+grt-3 (signoff-2)         global route        -0.609    -3.18     -0.029     0         not run    1,006,228
+signoff-2                 detailed route      -2.745    -12.26    -0.080     0         0 (DRT)     1,006,364
 ========================  ==================  ========  ========  =========  ========  =========  ==========

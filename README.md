@@ -10,20 +10,21 @@ TDM bus on air_clk. The block is one flat level, `vyborg_crx`, in IHP SG13G2 at
 133 MHz, taken from Verilog to GDS with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Placed layout, run ci-1](runs/place.png)
+![Routed layout, run signoff-2](runs/signoff-2.png)
 
-The picture is the placed design of run ci-1 (runs/ci-1.rst): the eight SRAMs
-in outline, the rate loop green, the Farrow blue, the crossbar purple, the
-output FIFO cyan and the register file pink.
+The picture is the routed layout of run signoff-2 (runs/signoff-2.rst): the
+eight SRAMs in outline, the rate loop green, the Farrow blue, the crossbar
+purple, the output FIFO cyan and the register file pink.
 
 **The design is not signed off.** The RTL is frozen at commit c003436
-(doc/plan.rst, RTL freeze). The flow now runs through scan stitching, clock and
-reset trees, shift-mode hold repair, global and detailed routing
-(build/flow-route). The first routed layout was checked by part of the sign-off
-(runs/signoff-1.rst): setup -4.758 ns, hold -0.158 ns, clock slew, fanout and
-scan_en's slew miss, 103 antenna violations remain; IR drop, routing, grid,
-crossings, equivalence and the gate-level bench pass. No whole sign-off run has
-been made yet, so no item stands in signoff/pending.
+(doc/plan.rst, RTL freeze). The first whole sign-off run, `make signoff` from a
+clean checkout of 998819b (runs/signoff-2.rst), routed with no router or antenna
+violation, and lock, bench, coverage, mutants, equivalence, crossings, gatesim,
+IR drop and LVS pass. Its drc check had not finished when this was written.
+Setup misses by 2.745 ns on the rate loop's read address,
+hold by up to 0.080 ns in shift mode, and slew, capacitance, clock-pin slew,
+core_clk skew and insertion and the core reset spread miss. Every miss stands
+in signoff/pending with its figure.
 
 ## Targets and results
 
@@ -31,10 +32,10 @@ been made yet, so no item stands in signoff/pending.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| route throughput (`bench_route_msps`) | at least 122.88 Msps | 122.88 | signoff bench, test=workload |
-| relock after a clock return (`bench_relock_us`) | at most 20 us | 17.16 | signoff bench, test=restart |
-| latency change across a stop (`bench_latency_shift_samples`) | at most 1.0 air sample | 0.11 | signoff bench, test=restart |
-| restart test on the netlists | passes | passes on the synthesized and the placed netlist (gatesim, 16 of 16) | signoff gatesim on the stitched placement of c867c70 |
+| route throughput (`bench_route_msps`) | at least 122.88 Msps | 122.88 | signoff bench, test=workload, runs/signoff-2.rst |
+| relock after a clock return (`bench_relock_us`) | at most 20 us | 17.20 | signoff bench, test=restart, runs/signoff-2.rst |
+| latency change across a stop (`bench_latency_shift_samples`) | at most 1.0 air sample | 0.12 | signoff bench, test=restart, runs/signoff-2.rst |
+| restart test on the netlists | passes | passes on the synthesized and the final netlist (gatesim, 16 of 16) | signoff gatesim, runs/signoff-2.rst |
 | mutants caught | 85% of 30, 70% of 20 | 93.3%, 90% | signoff mutants, CI of c867c70 |
 | line and branch coverage | 90% each | 100%, 99.6% | signoff coverage, CI of c867c70 |
 | size | about 32,000 instances | 47,697 at synthesis | signoff size, c003436's RTL |
@@ -42,39 +43,39 @@ been made yet, so no item stands in signoff/pending.
 | outline | 1.8:1, east-west | 1.800:1 (2,340.48 x 1,300.32 um die) | floorplan check |
 | region density before the tree | at most 60% | 54.2% (band A) | floorplan check on the stitched placement |
 | scan chains | ten, one tree each | ten, 152 to 882 flops, flush passes | floorplan check, scan flush on cts-4 (runs/cts-4.rst) |
-| setup and hold, both modes, both corners | no negative slack | func, global route: core_clk setup -1.867 ns (9 endpoints), hold +0.004 ns, other clocks met; shift hold repaired to +0.100 ns after the tree | runs/grt-2.rst |
-| clock skew, insertion delay | 0.6 ns, 2.7 ns per domain | global route: core_clk 0.591 ns and 2.734 ns, cfg_clk 0.271 ns and 2.844 ns (insertion over), others met | runs/grt-2.rst |
-| recovery and removal, reset arrival spread | met, 1.0 ns | global route: recovery +4.03 ns, removal +0.50 ns, spread 0.868 ns at most | runs/grt-2.rst |
-| detailed routing | no violation | 0 router violations, 103 antenna violations | runs/signoff-1.rst |
-| static IR drop | 2.5% per rail | 0.18% VDD, 0.13% VSS at 86.8 mW | runs/signoff-1.rst (partial sign-off) |
-| setup and hold after routing | no negative slack | setup -4.758 ns (114 endpoints), hold -0.158 ns (55) | runs/signoff-1.rst |
+| setup and hold, both modes, both corners | no negative slack | setup -2.745 ns (30 endpoints); hold -0.011 ns func, -0.080 ns shift (23 endpoints) | signoff slack, runs/signoff-2.rst |
+| clock skew, insertion delay | 0.6 ns, 2.7 ns per domain | core_clk 1.243 ns and 2.797 ns (both over); cfg_clk 0.340 and 2.185 ns; fha, fhb, air met | own check_clocks, runs/signoff-2.rst |
+| recovery and removal, reset arrival spread | met, 1.0 ns | recovery and removal met; core spread 2.258 ns (over), others at most 0.741 ns | signoff slack and own check_clocks, runs/signoff-2.rst |
+| clock-path slew | 150 ps | 352.5 ps on 2 of 6,572 clock pins (typical corner) | signoff clocks, runs/signoff-2.rst |
+| detailed routing and antennas | no violation | 0 router violations, 0 antenna violations; LVS passes | runs/signoff-2.rst |
+| static IR drop | 2.5% per rail | 0.17% VDD (2.04 mV), 0.12% VSS (1.42 mV) at 84.6 mW | signoff ir, runs/signoff-2.rst |
+| four-state reset check, scan flush | pass | pass on the final netlist | own checks, runs/signoff-2.rst |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the design review
 table (doc/design_review.rst), the reference model, every RTL unit at full
 size, the top-level testbench, coverage in CI, the constraints for both modes,
-scan stitching with its chain check and flush simulation, the clock and reset
-trees with the project's balancing, the shift-mode hold repair, the flow through
-detailed routing, and the sign-off configuration for crossings, structure,
-inserted scan ports and the supply feed points (crossings, structure, equiv,
-rtl, size and gatesim pass on the stitched placement).
+scan stitching with its chain check and flush simulation, the clock, reset and
+scan enable trees with the project's balancing, shift-mode hold repair, the
+flow to GDS with antenna repair, and `make signoff`, which rebuilds everything
+from a clean checkout and runs the sign-off command and the project's own
+checks (runs/signoff-2.rst).
 
-Open:
+Open (signoff/pending holds each with its figure):
 
-- The whole sign-off run (`make signoff`) has not been made. The flow's own
-  antenna check and repair spend about 27 minutes per pass on one thread,
-  because scan_en reaches 6,680 pins without a buffer tree (the resizer leaves
-  nets under case analysis alone).
-- core_clk misses setup by 1.867 ns at global route on the rate loop's read
-  address, behind a route about three times the placement's estimate.
-- core_clk and cfg_clk insertion is over 2.7 ns. The tree's root and repeater
-  spacing give about 0.4 ns back in trials (runs/grt-2.rst), not yet in the flow.
-- The plan's unit regions: without fences the rate loop lands in band A and
-  the Farrow in band B (runs/place-regions.rst).
+- Setup on the rate loop's read address registers of routes 4 to 7 (-2.745 ns).
+  The rate loop lands in band A without a region, and the registers stand
+  across two SRAM rows from their logic (runs/place-regions.rst, runs/signoff-2.rst).
+- core_clk skew (1.243 ns) and insertion (2.797 ns), and the core reset's
+  arrival spread (2.258 ns).
+- Shift-mode hold on the link write pointers (-0.080 ns), functional hold at
+  three SRAM address pins (-0.011 ns), and no hold ECO on the routed database yet.
+- Slew and capacitance on the monitor resets and the route FIFOs' rd_valid, and
+  clock-pin slew behind two history clock gates.
 - The size is about 47,700 instances against the 32,000 of the requirements,
   at the smallest accepted interpolator order (doc/plan.rst, Sizing).
-- IR drop, DRC, LVS and the hand-off views of a final layout.
+- Hand-off views (`make views`) of a signed-off layout.
 
 ## Layout of the repository
 
