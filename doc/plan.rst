@@ -700,8 +700,20 @@ east, the rate loop in band A and the Farrow in band B, and every region stays
 under 60% (band A 56.8%, east 40.4% at ci-1). Fencing the plan's units east
 gave 65.2% there and -4.15 ns (runs/place-regions.rst), which is design review
 finding 5's case. Its remedy, the crossbar's halves at the east ends of the
-bands, needs the crossbar split into two instances, and is not done yet. The
-flow uses no fences for now.
+bands, needs the crossbar split into two instances, and is not done.
+
+The rate loop alone is held in a region. It computes the read addresses of all
+eight SRAMs, and placed freely it filled band A, so the address logic of
+routes 4 to 7 reached band B round the rows' east end (Metal2 to Metal4 are
+blocked over the SRAMs, Metal5 carries their supply stripes, and no buffer can
+stand there). The region covers the east 400 um of band A and a 300 um wide
+column of the east region from the level of the A-mid and B-mid joint to the
+top of band A, so that only registered outputs of the loop go round the rows'
+end. It holds about twice the loop's cell area. Other cells are kept out of it
+by the global placer, while tree and repair buffers may stand in it. Fencing
+the Farrow and the histories as well, or the loop in the middle of the east
+region, pushed the crossbar into band A, away from the Farrow in band B
+(runs/place-7.rst).
 
 Pins
 ~~~~
@@ -772,9 +784,12 @@ sinks, because the Liberty fanout limit of 8 also holds on clock nets, and
 repeaters every 400 um on the trunks. Our tree stage then reworks the roots and
 the balance:
 
-* The builder's delay buffers right behind the core_clk and cfg_clk muxes, and
-  all but the last of each chain of them, are removed, and a buf_16 next to each
-  mux drives its trunk, since the mux2_2 alone drove the trunk slowly.
+* Delay buffers that the builder puts right behind the core_clk or cfg_clk mux,
+  which every sink of the clock passes, are removed, and a buf_16 next to each
+  mux drives its trunk, since the mux2_2 alone drove the trunk slowly. Delay
+  buffers further down stay, because they hold the SRAM clock pins level with
+  the flops. In signoff-2 every chain of them had been removed, and the SRAM
+  clock pins arrived 1.2 ns before the latest flops.
 * A branch buffer with more than 8 loads (air_clk had two with 16) gets its
   loads split by position behind copies of itself.
 * The earlier of core_clk and cfg_clk gets buf_16 stages behind its mux until
@@ -785,7 +800,10 @@ the balance:
   functional clocks do not pass through them.
 
 Before the tree, every domain reset and scan_en get buffer trees of their own
-(fanout 8, buf_4 leaves). Both are held constant in one mode or the other, so
+(fanout 8, buf_4 leaves). Their sinks are grouped by zone first (west channel,
+each band, the north strip, the east region), so that no leaf wire crosses an
+SRAM row, and then split by median. The gate between each watch reset
+synchronizer and its monitor's toggle flop moves with them to their domain. Both are held constant in one mode or the other, so
 the resizer does not buffer them. A register whose output reaches only SRAM
 inputs and scan inputs is moved next to the gate that drives its data input,
 so that the long wire across the SRAM rows is on the side with slack.

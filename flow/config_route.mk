@@ -11,6 +11,16 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 400
 
+# The builder puts clock gates and SRAM clock pins on one tree of its own and
+# clustered them four to a leaf within up to 1,400 um. One such leaf drove four
+# history clock gates over 436 fF (0.56 ns), and their flops were core_clk's
+# latest sinks. Those clusters are held to 200 um. CTS_ARGS replaces the
+# settings above, so they are repeated as flags.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-distance_between_buffers $(CTS_BUF_DISTANCE) \
+	-sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+	-macro_clustering_size 4 -macro_clustering_max_diameter 200
+
 # Reset and scan enable trees and register moves, ahead of the clock tree
 export PRE_CTS_TCL = flow/pre_cts.tcl
 
@@ -29,6 +39,12 @@ export TREE_SDC_FILE = constraints/func.sdc
 export POST_CTS_TCL = flow/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
+
+# Shift-mode hold is repaired only once, after the tree, with placement
+# parasitics. The link write pointers into core_clk's synchronizers went from
+# +0.10 ns there to -0.08 ns at sign-off (fast corner), so the shift repair keeps
+# 0.3 ns in hand. Shift setup has over 20 ns to spare on those paths.
+export SHIFT_HOLD_SLACK_MARGIN = 0.3
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_layers.tcl

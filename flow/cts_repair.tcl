@@ -48,12 +48,27 @@ proc mux_output {port} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Buffer beside a clock mux, in front of every load of the mux output
+proc buffer_mux_output {port cell name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [mux_output $port] mux net
+    lassign [$mux getLocation] x y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads [$iterm getName] }
+    }
+    insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $cell \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+}
+
 # Clock roots
-# The tree builder puts its latency-matching delay buffers (delaybuf_*) right
-# behind the clock mux and in chains, and leaves the mux (mux2_2) to drive the
-# trunk. On core_clk that cost about 0.23 ns of insertion on every sink. The delay
-# buffers on the mux output and all but the last of each chain are removed, and a
-# buf_16 beside the mux drives the trunk.
+# The tree builder leaves the mux (mux2_2) to drive the trunk, sometimes through
+# latency-matching delay buffers (delaybuf_*) that every sink passes, which only
+# add insertion delay. Those are removed and a buf_16 beside the mux drives the
+# trunk. Delay buffers further down stay, since they hold the SRAM clock pins
+# level with the flops (removing every chain put the SRAMs 1.2 ns early).
 proc delay_buffer {inst} {
     return [expr {$inst ne "" && [string match delaybuf_* [$inst getName]]}]
 }
@@ -61,28 +76,18 @@ proc delay_buffer {inst} {
 foreach port {core_clk cfg_clk} {
     lassign [mux_output $port] mux net
     set removed {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && [delay_buffer [$iterm getInst]]} { lappend removed [[$iterm getInst] getName] }
-    }
-    foreach inst [$block getInsts] {
-        if {![delay_buffer $inst] || [$inst getName] in $removed} continue
-        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-            if {![$iterm isOutputSignal] && [delay_buffer [$iterm getInst]]} { lappend removed [$inst getName] ; break }
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} { lappend loads [$iterm getInst] }
         }
+        if {[llength $loads] != 1 || ![delay_buffer [lindex $loads 0]]} break
+        lappend removed [[lindex $loads 0] getName]
+        set net [[[lindex $loads 0] findITerm X] getNet]
     }
-    # Only the delay buffers of this clock, and never an empty list.
-    set removed [lsearch -all -inline -glob $removed *_$port]
+    # Never an empty list, which would strip every buffer
     if {[llength $removed] > 0} { remove_buffers {*}$removed }
-
-    lassign [mux_output $port] mux net
-    lassign [$mux getLocation] x y
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} { lappend loads [$iterm getName] }
-    }
-    insert_buffer -net [$net getName] -load_pins $loads -buffer_cell sg13g2_buf_16 \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clock_root_$port -net_name clock_root_${port}_net
+    buffer_mux_output $port sg13g2_buf_16 clock_root_$port
     puts "Clock roots: $port, removed [llength $removed] delay buffers ($removed), root buffer added"
 }
 estimate_parasitics -placement
@@ -117,15 +122,7 @@ set cfg_mean [mean_latency cfg_clk]
 set early [expr {$core_mean > $cfg_mean ? "cfg_clk" : "core_clk"}]
 set pads 0
 while {abs($core_mean - $cfg_mean) > 0.1 && $pads < 16} {
-    lassign [mux_output $early] mux net
-    lassign [$mux getLocation] x y
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} { lappend loads [$iterm getName] }
-    }
-    insert_buffer -net [$net getName] -load_pins $loads -buffer_cell sg13g2_buf_16 \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clock_balance_${early}_$pads -net_name clock_balance_${early}_${pads}_net
+    buffer_mux_output $early sg13g2_buf_16 clock_balance_${early}_$pads
     incr pads
     estimate_parasitics -placement
     set core_mean [mean_latency core_clk]

@@ -61,3 +61,45 @@ foreach {route x y orient} $rows {
 
 puts [format "SRAM rows: bands %.1f um, north strip %.1f um, rows end at x = %.2f um" \
     $band [expr {$core_height - $y_a_north - $sram_height}] [expr {$x_east + $sram_width}]]
+
+# Rate loop region
+# One time-shared datapath computes the read addresses of both bands' SRAMs.
+# Placed freely, it filled band A, and the address logic of routes 4 to 7
+# reached band B round the rows' east end, since Metal2 to Metal4 are blocked
+# over the SRAMs, Metal5 carries their supply stripes and no buffer can stand
+# there. That cost 2.7 ns of setup after routing. The loop is therefore held at
+# the corner where band A meets the east region, down to the level of the
+# A-mid and B-mid joint, so that only its registered outputs go round the rows'
+# end. The region is inclusive for the detailed placer, so tree and repair
+# buffers may stand in it, but the global placer keeps other cells out. A
+# region in the east region's middle alone pushed the crossbar into band A, away
+# from the Farrow in band B (-0.35 ns after global placement).
+set rows_east [expr {$x_east + $sram_width}]
+set band_a_y [expr {$core_y + $y_a_mid + $sram_height}]
+set joint_y [expr {$core_y + $y_a_mid}]
+set loop_boxes [list \
+    [list [expr {$rows_east - 400}] $band_a_y [expr {$rows_east + $spacing}] [expr {$band_a_y + $band}]] \
+    [list [expr {$rows_east + $spacing}] [expr {$joint_y - 200}] [expr {$rows_east + $spacing + 300}] [expr {$band_a_y + $band}]]]
+set region [odb::dbRegion_create $block rate_loop]
+$region setRegionType INCLUSIVE
+set region_area 0.0
+foreach box $loop_boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set region_area [expr {$region_area + ($x1 - $x0) * ($y1 - $y0)}]
+}
+set group [odb::dbGroup_create $region rate_loop]
+set members 0
+set area 0.0
+foreach inst [$block getInsts] {
+    if {[string match u_rate_loop/* [$inst getName]]} {
+        $group addInst $inst
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+        incr members
+    }
+}
+if {$members == 0} { error "rate loop region: no cells under u_rate_loop" }
+puts [format "Rate loop region: %d cells, %.0f um2 in %.0f um2 (%.0f%%), boxes %s" $members \
+    $area $region_area [expr {100 * $area / $region_area}] $loop_boxes]

@@ -23,10 +23,52 @@ proc reset_root {net} {
     }
 }
 
-# Median split along the longer side, down to clusters of at most reset_fanout.
-# Each item is {pin x y}.
+# Zone of a point: the west channel, the east region, or the band or strip
+# between two SRAM rows. No wire of a cluster should cross an SRAM row, since
+# Metal2 to Metal4 are blocked there and a buffer cannot stand over it.
+proc sram_rows {} {
+    if {[info exists ::sram_rows]} { return $::sram_rows }
+    set block [ord::get_db_block]
+    set dbu [double [$block getDbUnitsPerMicron]]
+    set ::sram_rows {}
+    set ::sram_x {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend ::sram_rows [expr {[$box yMin] / $dbu}]
+        lappend ::sram_x [expr {[$box xMin] / $dbu}] [expr {[$box xMax] / $dbu}]
+    }
+    set ::sram_rows [lsort -real -unique $::sram_rows]
+    return $::sram_rows
+}
+
+proc sink_zone {x y} {
+    set rows [sram_rows]
+    if {[llength $rows] == 0} { return 0 }
+    if {$x < [tcl::mathfunc::min {*}$::sram_x]} { return west }
+    if {$x > [tcl::mathfunc::max {*}$::sram_x]} { return east }
+    set zone 0
+    foreach row_y $rows {
+        if {$y > $row_y} { incr zone }
+    }
+    return $zone
+}
+
+# Split by zone first, then by median along the longer side, down to clusters of
+# at most reset_fanout. Each item is {pin x y}.
 proc split_sinks {items} {
     if {[llength $items] <= $::reset_fanout} { return [list $items] }
+    set zones {}
+    foreach item $items {
+        dict lappend zones [sink_zone [lindex $item 1] [lindex $item 2]] $item
+    }
+    if {[dict size $zones] > 1} {
+        set clusters {}
+        dict for {zone members} $zones {
+            lappend clusters {*}[split_sinks $members]
+        }
+        return $clusters
+    }
     set xs [lmap item $items { lindex $item 1 }]
     set ys [lmap item $items { lindex $item 2 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -150,6 +192,20 @@ foreach {domain clock} {fha fha_clk fhb fhb_clk air air_clk} {
     }
     if {$count == 0 || [llength $sources] == 0} {
         error "reset trees: no sinks or no reset sources found for $clock"
+    }
+    # A gate that drives only these cells' resets moves with them, since it
+    # stood under the clock pins and made both of its nets about 2 mm long.
+    foreach inst $sources {
+        set reset [$inst findITerm RESET_B]
+        if {$reset eq "NULL" || [$reset getNet] eq "NULL"} continue
+        set gate [net_driver [$reset getNet]]
+        if {$gate eq "" || $gate in $sources || [[$gate findITerm CLK] ne "NULL"]
+            || ![string match u_reset_ctrl/* [$gate getName]]} continue
+        set private 1
+        foreach load [[$reset getNet] getITerms] {
+            if {![$load isOutputSignal] && [$load getInst] ni $sources} { set private 0 }
+        }
+        if {$private} { lappend sources $gate }
     }
     # The cells are set 4 um apart, because the tree builder dropped the clock
     # pins of flops that were stacked on one point.

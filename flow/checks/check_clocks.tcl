@@ -127,13 +127,15 @@ dict for {domain pins} $groups {
 
 # Reset release at every asynchronously reset flop, by the flop's clock.
 # Synchronizer chains take the raw reset and are left out, since their
-# release is retimed by the chain itself.
+# release is retimed by the chain itself. So are the core reset replicas, which
+# retime the synchronizer's output once more and release the flops of their
+# region a cycle later.
 foreach clock [all_clocks] {
     set clock_name [get_name $clock]
     set arrivals {}
     foreach pin [get_pins -hierarchical */RESET_B] {
         set cell_name [get_full_name [get_cells -of_objects $pin]]
-        if {[regexp {u_reset_sync_|u_sync_toggle|/toggle} $cell_name]} { continue }
+        if {[regexp {u_reset_sync_|u_sync_toggle|/toggle|/core_replica_} $cell_name]} { continue }
         set clock_pin [get_pins -quiet $cell_name/CLK]
         if {$clock_pin eq ""} { continue }
         if {[lsearch -exact [lmap c [get_property $clock_pin clocks] {get_name $c}] $clock_name] < 0} { continue }
