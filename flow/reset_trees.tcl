@@ -29,7 +29,7 @@ proc reset_root {net} {
 proc sram_rows {} {
     if {[info exists ::sram_rows]} { return $::sram_rows }
     set block [ord::get_db_block]
-    set dbu [double [$block getDbUnitsPerMicron]]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
     set ::sram_rows {}
     set ::sram_x {}
     foreach inst [$block getInsts] {
@@ -199,7 +199,7 @@ foreach {domain clock} {fha fha_clk fhb fhb_clk air air_clk} {
         set reset [$inst findITerm RESET_B]
         if {$reset eq "NULL" || [$reset getNet] eq "NULL"} continue
         set gate [net_driver [$reset getNet]]
-        if {$gate eq "" || $gate in $sources || [[$gate findITerm CLK] ne "NULL"]
+        if {$gate eq "" || $gate in $sources || [$gate findITerm CLK] ne "NULL"
             || ![string match u_reset_ctrl/* [$gate getName]]} continue
         set private 1
         foreach load [[$reset getNet] getITerms] {
