@@ -77,9 +77,26 @@ puts [format "SRAM rows: bands %.1f um, north strip %.1f um, rows end at x = %.2
 set rows_east [expr {$x_east + $sram_width}]
 set band_a_y [expr {$core_y + $y_a_mid + $sram_height}]
 set joint_y [expr {$core_y + $y_a_mid}]
+
+# Box edges on the site and row grid, and the two boxes split along a row edge,
+# because the detailed placer requires each cell inside one box.
+proc on_sites {x} {
+    upvar core_x core_x site_width site_width
+    return [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
+}
+proc on_rows {y} {
+    upvar core_y core_y row_height row_height
+    return [expr {$core_y + round(($y - $core_y) / $row_height) * $row_height}]
+}
+set loop_west [on_sites [expr {$rows_east - 400}]]
+set loop_east [on_sites [expr {$rows_east + $spacing + 300}]]
+set column_west [on_sites [expr {$rows_east + $spacing}]]
+set loop_top [on_rows [expr {$band_a_y + $band}]]
+set loop_split [on_rows $band_a_y]
+set loop_bottom [on_rows [expr {$joint_y - 200}]]
 set loop_boxes [list \
-    [list [expr {$rows_east - 400}] $band_a_y [expr {$rows_east + $spacing}] [expr {$band_a_y + $band}]] \
-    [list [expr {$rows_east + $spacing}] [expr {$joint_y - 200}] [expr {$rows_east + $spacing + 300}] [expr {$band_a_y + $band}]]]
+    [list $loop_west $loop_split $loop_east $loop_top] \
+    [list $column_west $loop_bottom $loop_east $loop_split]]
 set region [odb::dbRegion_create $block rate_loop]
 $region setRegionType INCLUSIVE
 set region_area 0.0
