@@ -702,18 +702,13 @@ gave 65.2% there and -4.15 ns (runs/place-regions.rst), which is design review
 finding 5's case. Its remedy, the crossbar's halves at the east ends of the
 bands, needs the crossbar split into two instances, and is not done.
 
-The rate loop alone is held in a region. It computes the read addresses of all
-eight SRAMs, and placed freely it filled band A, so the address logic of
-routes 4 to 7 reached band B round the rows' east end (Metal2 to Metal4 are
-blocked over the SRAMs, Metal5 carries their supply stripes, and no buffer can
-stand there). The region covers the east 400 um of band A and a 300 um wide
-column of the east region from the level of the A-mid and B-mid joint to the
-top of band A, so that only registered outputs of the loop go round the rows'
-end. It holds about twice the loop's cell area. Other cells are kept out of it
-by the global placer, while tree and repair buffers may stand in it. Fencing
-the Farrow and the histories as well, or the loop in the middle of the east
-region, pushed the crossbar into band A, away from the Farrow in band B
-(runs/place-7.rst).
+A region for the rate loop alone was tried as well (runs/place-7.rst). The
+loop computes the read addresses of all eight SRAMs, and placed freely it fills
+band A, so the address logic of routes 4 to 7 reaches band B round the rows'
+east end (Metal2 to Metal4 are blocked over the SRAMs, Metal5 carries their
+supply stripes, and no buffer can stand there). Held at the corner of band A
+and the east region, the loop's own paths came out 3.6 ns short after the tree,
+so the flow uses no region.
 
 Pins
 ~~~~
@@ -781,7 +776,10 @@ air_clk feeds the TDM side at the east edge.
 
 The trees are built by OpenROAD's tree builder with leaf clusters of at most 8
 sinks, because the Liberty fanout limit of 8 also holds on clock nets, and
-repeaters every 400 um on the trunks. Our tree stage then reworks the roots and
+repeaters every 400 um on the trunks. The builder hangs clock gates and SRAM
+clock pins on a tree of their own, and its leaves there take at most four such
+pins within 200 um, since one leaf spread over 1,400 um made the history flops
+behind four clock gates core_clk's latest sinks in signoff-2. Our tree stage then reworks the roots and
 the balance:
 
 * Delay buffers that the builder puts right behind the core_clk or cfg_clk mux,

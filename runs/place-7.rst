@@ -1,5 +1,5 @@
-place-7 to place-9: rate loop region
-====================================
+place-7 to place-9: rate loop region, not kept
+=============================================
 
 In signoff-2 the worst setup paths ended at the read address registers of
 routes 4 to 7 (``u_rate_loop/rd_addr[40]``, -2.745 ns). The rate loop had filled
@@ -69,3 +69,27 @@ the crossbar's accumulators (-0.33 ns), both of the kind that repair at
 placement and after the tree took from -0.5 ns to positive in earlier runs.
 The flow keeps place-9's region. Its effect on the routed read address paths
 is measured by the next whole run.
+
+Two things the first whole run with the region showed at detailed placement.
+place-9's boxes met at x = 1,490.83 um, off the 0.48 um site grid, and the
+detailed placer failed 80 loop cells that straddled that edge
+(``[WARNING DPL-0008] Region placement check failed (80)``, then DPL-0033).
+With both boxes on the site and row grid and split along a row edge instead
+(band A's east end with the column's top as one box, the column below as the
+other), it placed every cell.
+
+The whole run with the region (commit 4185035 and the box fix) then reached
+the tree stage, where the repair after the tree left core_clk far worse than
+in signoff-2:
+
+.. code-block:: text
+
+   clock        period     setup        tns failing      hold        tns failing
+   core_clk       7.52    -3.567    -597.91     652    -0.071      -0.57      19
+
+The worst path is the loop's own accumulator into ``rd_addr[47]``, whose last
+gate (a nand3_1) drives 118 fF at a slew of 1.6 ns, with its launch clock 0.4 ns
+later than its capture clock. The run was stopped there, since repair at
+global route does not recover several nanoseconds, and the region was taken
+out of the flow. Why the loop's paths grew inside a region of 44% density
+was not analysed. The read address misses stay as in signoff-2.

@@ -6,7 +6,8 @@ is the worst of all clocks at the fast corner, with ideal clocks and before any
 repair. Overflow is global placement's final density overflow up to ci-1, and the
 global route's overflow from grt-1 on. Hold after the tree is with propagated
 clocks and after repair. A DRC count marked DRT is the detailed router's own
-count. Area is the standard cells' (the SRAMs add 770,133 um2).
+count. Area is the standard cells' (the SRAMs add 770,133 um2). "not kept" marks a figure
+whose log the next trial in the same folder overwrote.
 
 ========================  ==================  ========  ========  =========  ========  =========  ==========
 run                       stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC count  area (um2)
@@ -31,4 +32,7 @@ signoff-1                 detailed route      -4.758    -53.85    -0.158     0  
 cts-5 (signoff-2)         clock tree          0.189     0.00      0.081      n/a       not run    980,504
 grt-3 (signoff-2)         global route        -0.609    -3.18     -0.029     0         not run    1,006,228
 signoff-2                 detailed route      -2.745    -12.26    -0.080     0         0 (DRT)     1,006,364
+place-7                   global placement    -4.796    -524.18   -0.355     not kept  not run    not kept
+place-8                   global placement    -0.347    -4.23     -0.351     not kept  not run    not kept
+place-9                   global placement    -0.486    -3.13     -0.350     not kept  not run    not kept
 ========================  ==================  ========  ========  =========  ========  =========  ==========
