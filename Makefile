@@ -22,11 +22,14 @@ xcheck:
 # Clock skew, insertion delay and reset release spread per domain
 CHECK_CLOCKS_ODB ?= build/flow-route/results/ihp-sg13g2/vyborg_crx/base/4_cts.odb
 .PHONY: check-clocks
+# Both modes run, and the target fails at the end if either failed.
 check-clocks:
-	$(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) CHECK_ODB=$(CHECK_CLOCKS_ODB) CHECK_SDC=constraints/func.sdc CHECK_MODE=func \
-		openroad -exit -threads $(NUM_CORES) flow/checks/check_clocks.tcl
-	$(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) CHECK_ODB=$(CHECK_CLOCKS_ODB) CHECK_SDC=constraints/shift.sdc CHECK_MODE=shift \
-		openroad -exit -threads $(NUM_CORES) flow/checks/check_clocks.tcl
+	@status=0; \
+	for mode in func shift; do \
+		$(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) CHECK_ODB=$(CHECK_CLOCKS_ODB) CHECK_SDC=constraints/$$mode.sdc \
+			CHECK_MODE=$$mode openroad -exit -threads $(NUM_CORES) flow/checks/check_clocks.tcl || status=1; \
+	done; \
+	exit $$status
 
 # Sign-off of the routed block
 # Every result is built again from the sources when its inputs changed, then the

@@ -35,4 +35,7 @@ signoff-2                 detailed route      -2.745    -12.26    -0.080     0  
 place-7                   global placement    -4.796    -524.18   -0.355     not kept  not run    not kept
 place-8                   global placement    -0.347    -4.23     -0.351     not kept  not run    not kept
 place-9                   global placement    -0.486    -3.13     -0.350     not kept  not run    not kept
+cts-6 (signoff-3)         clock tree          0.206     0.00      0.100      n/a       not run    not kept
+grt-4 (signoff-3)         global route        -0.508    -1.41     0.100      0         not run    not kept
+signoff-3                 detailed route      -2.561    -29.64    0.050      0         0          1,122,320
 ========================  ==================  ========  ========  =========  ========  =========  ==========

@@ -10,21 +10,24 @@ TDM bus on air_clk. The block is one flat level, `vyborg_crx`, in IHP SG13G2 at
 133 MHz, taken from Verilog to GDS with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Routed layout, run signoff-2](runs/signoff-2.png)
+![Routed layout, run signoff-3](runs/signoff-3.png)
 
-The picture is the routed layout of run signoff-2 (runs/signoff-2.rst): the
+The picture is the routed layout of run signoff-3 (runs/signoff-3.rst): the
 eight SRAMs in outline, the rate loop green, the Farrow blue, the crossbar
 purple, the output FIFO cyan and the register file pink.
 
 **The design is not signed off.** The RTL is frozen at commit c003436
-(doc/plan.rst, RTL freeze). The first whole sign-off run, `make signoff` from a
-clean checkout of 998819b (runs/signoff-2.rst), routed with no router or antenna
-violation, and lock, bench, coverage, mutants, equivalence, crossings, gatesim,
-IR drop and LVS pass. Its drc check had not finished when this was written.
-Setup misses by 2.745 ns on the rate loop's read address,
-hold by up to 0.080 ns in shift mode, and slew, capacitance, clock-pin slew,
-core_clk skew and insertion and the core reset spread miss. Every miss stands
-in signoff/pending with its figure.
+(doc/plan.rst, RTL freeze). The latest whole sign-off run, `make signoff` from a
+clean checkout of c3cdb2f (runs/signoff-3.rst, figures in runs/signoff.csv,
+written by `signoff run --record`), routed with no router or antenna
+violation, and hold in both modes, DRC (the kit's main rules), LVS, IR drop,
+lock, bench, coverage, mutants, equivalence, crossings and gatesim pass. Setup
+misses by 2.561 ns in the rate loop, and slew, capacitance, clock-pin slew,
+core_clk skew (by 9 ps), the core reset spread and shift-mode insertion delay
+miss. Every miss stands in signoff/pending with its figure. The kit's extra
+DRC rules are left out, as the sign-off command does at a release of a block
+over 10,000 cells, because two of their single-threaded parts had not ended
+after two hours on this die.
 
 ## Targets and results
 
@@ -32,10 +35,10 @@ in signoff/pending with its figure.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| route throughput (`bench_route_msps`) | at least 122.88 Msps | 122.88 | signoff bench, test=workload, runs/signoff-2.rst |
-| relock after a clock return (`bench_relock_us`) | at most 20 us | 17.20 | signoff bench, test=restart, runs/signoff-2.rst |
-| latency change across a stop (`bench_latency_shift_samples`) | at most 1.0 air sample | 0.12 | signoff bench, test=restart, runs/signoff-2.rst |
-| restart test on the netlists | passes | passes on the synthesized and the final netlist (gatesim, 16 of 16) | signoff gatesim, runs/signoff-2.rst |
+| route throughput (`bench_route_msps`) | at least 122.88 Msps | 122.88 | signoff bench, test=workload, runs/signoff-3.rst |
+| relock after a clock return (`bench_relock_us`) | at most 20 us | 17.16 | signoff bench, test=restart, runs/signoff-3.rst |
+| latency change across a stop (`bench_latency_shift_samples`) | at most 1.0 air sample | 0.11 | signoff bench, test=restart, runs/signoff-3.rst |
+| restart test on the netlists | passes | passes on the synthesized and the final netlist (gatesim, 16 of 16) | signoff gatesim, runs/signoff-3.rst |
 | mutants caught | 85% of 30, 70% of 20 | 93.3%, 90% | signoff mutants, CI of c867c70 |
 | line and branch coverage | 90% each | 100%, 99.6% | signoff coverage, CI of c867c70 |
 | size | about 32,000 instances | 47,697 at synthesis | signoff size, c003436's RTL |
@@ -43,13 +46,13 @@ in signoff/pending with its figure.
 | outline | 1.8:1, east-west | 1.800:1 (2,340.48 x 1,300.32 um die) | floorplan check |
 | region density before the tree | at most 60% | 54.2% (band A) | floorplan check on the stitched placement |
 | scan chains | ten, one tree each | ten, 152 to 882 flops, flush passes | floorplan check, scan flush on cts-4 (runs/cts-4.rst) |
-| setup and hold, both modes, both corners | no negative slack | setup -2.745 ns (30 endpoints); hold -0.011 ns func, -0.080 ns shift (23 endpoints) | signoff slack, runs/signoff-2.rst |
-| clock skew, insertion delay | 0.6 ns, 2.7 ns per domain | core_clk 1.243 ns and 2.797 ns (both over); cfg_clk 0.340 and 2.185 ns; fha, fhb, air met | own check_clocks, runs/signoff-2.rst |
-| recovery and removal, reset arrival spread | met, 1.0 ns | recovery and removal met; core spread 2.258 ns (over), others at most 0.741 ns | signoff slack and own check_clocks, runs/signoff-2.rst |
-| clock-path slew | 150 ps | 352.5 ps on 2 of 6,572 clock pins (typical corner) | signoff clocks, runs/signoff-2.rst |
-| detailed routing and antennas | no violation | 0 router violations, 0 antenna violations; LVS passes | runs/signoff-2.rst |
-| static IR drop | 2.5% per rail | 0.17% VDD (2.04 mV), 0.12% VSS (1.42 mV) at 84.6 mW | signoff ir, runs/signoff-2.rst |
-| four-state reset check, scan flush | pass | pass on the final netlist | own checks, runs/signoff-2.rst |
+| setup and hold, both modes, both corners | no negative slack | setup -2.561 ns (79 endpoints); hold met (+0.050 ns) | signoff slack, runs/signoff-3.rst |
+| clock skew, insertion delay | 0.6 ns, 2.7 ns per domain | core_clk 0.609 ns (over) and 2.618 ns; cfg_clk 0.163 and 2.366 ns; fha, fhb, air met; shift mode insertion 2.964 to 3.411 ns from scan_clk (over) | own check_clocks, runs/signoff-3.rst |
+| recovery and removal, reset arrival spread | met, 1.0 ns | recovery and removal met; core spread 1.260 ns (over), others at most 0.545 ns | signoff slack and own check_clocks, runs/signoff-3.rst |
+| clock-path slew | 150 ps | 354.3 ps on 11 of 6,572 clock pins (typical corner) | signoff clocks, runs/signoff-3.rst |
+| detailed routing, antennas, DRC, LVS | no violation | 0 router violations, antenna passes, main DRC rules clean (extra rules not run), LVS passes | runs/signoff-3.rst |
+| static IR drop | 2.5% per rail | passes at 88.1 mW | signoff ir, runs/signoff-3.rst |
+| four-state reset check, scan flush | pass | pass on the final netlist | own checks, runs/signoff-3.rst |
 
 ## What is closed and what is open
 
@@ -60,19 +63,19 @@ scan stitching with its chain check and flush simulation, the clock, reset and
 scan enable trees with the project's balancing, shift-mode hold repair, the
 flow to GDS with antenna repair, and `make signoff`, which rebuilds everything
 from a clean checkout and runs the sign-off command and the project's own
-checks (runs/signoff-2.rst).
+checks (runs/signoff-3.rst).
 
 Open (signoff/pending holds each with its figure):
 
-- Setup on the rate loop's read address registers of routes 4 to 7 (-2.745 ns).
-  The rate loop lands in band A without a region, and the registers stand
-  across two SRAM rows from their logic (runs/place-regions.rst, runs/signoff-2.rst).
-- core_clk skew (1.243 ns) and insertion (2.797 ns), and the core reset's
-  arrival spread (2.258 ns).
-- Shift-mode hold on the link write pointers (-0.080 ns), functional hold at
-  three SRAM address pins (-0.011 ns), and no hold ECO on the routed database yet.
-- Slew and capacitance on the monitor resets and the route FIFOs' rd_valid, and
-  clock-pin slew behind two history clock gates.
+- Setup in the rate loop (-2.561 ns, 79 endpoints), and the slew and
+  capacitance misses on the same long nets. The loop fills band A and reaches
+  band B round the SRAM rows; a placement region for it was tried and made the
+  tree stage worse (runs/place-7.rst).
+- core_clk skew (0.609 ns), the core reset's arrival spread (1.260 ns) and
+  shift-mode insertion delay (up to 3.411 ns from scan_clk).
+- Clock-pin slew behind history clock gates (354.3 ps on 11 pins).
+- The kit's extra DRC rules, which are not run.
+- No hold or timing ECO on the routed database yet.
 - The size is about 47,700 instances against the 32,000 of the requirements,
   at the smallest accepted interpolator order (doc/plan.rst, Sizing).
 - Hand-off views (`make views`) of a signed-off layout.
