@@ -147,6 +147,8 @@ Diagnosis
   now arrive last (2.52 ns after the tree).
 * In shift mode every insertion delay counts from the scan_clk port, through
   the clock muxes and the shift balance cells, and is 0.3 to 0.7 ns over.
-* The extra DRC rules did not finish on signoff-2's layout in two hours on one
-  thread each, so they are left out as at a release; they have not been run on
-  this layout.
+* The extra DRC rules are left out as at a release. A separate
+  ``signoff run --only drc`` with them on signoff-2's layout ended after
+  3 h 6 min with ``klayout had not finished after 180 minutes`` on extra4; its
+  other parts (main rules, extra1, 2, 3 and 5) reported no item, and extra0 had
+  not finished either. They have not been run on this layout.

@@ -26,8 +26,9 @@ misses by 2.561 ns in the rate loop, and slew, capacitance, clock-pin slew,
 core_clk skew (by 9 ps), the core reset spread and shift-mode insertion delay
 miss. Every miss stands in signoff/pending with its figure. The kit's extra
 DRC rules are left out, as the sign-off command does at a release of a block
-over 10,000 cells, because two of their single-threaded parts had not ended
-after two hours on this die.
+over 10,000 cells, because on this die two of their single-threaded parts
+had not ended when the command's 180-minute time-out stopped them
+(runs/signoff-3.rst).
 
 ## Targets and results
 
