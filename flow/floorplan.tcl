@@ -1,18 +1,22 @@
 # Die and core outline
 
-# The core is sized from the mapped design, after scan replacement and the removal
-# of synthesis buffers, so that standard cells and SRAMs fill 53% of it:
-#   core area = (cell area + SRAM area) / 0.53
-# The die is 1.8:1, long side east-west, with the core inset by ten sites at the
-# sides and one row at the top and bottom:
-#   core width + 2 * 4.8 = 1.8 * (core height + 2 * 3.78)
-# so core width = 1.8 * core height + 4.008, and the height follows from the area.
-# With 817,429 um2 of cells and 770,133 um2 of SRAMs the core is 2,324.16 x 1,288.98 um.
+# The outline was fixed at RTL freeze (doc/plan.rst, Floorplan), where the
+# frozen netlist's cells after scan replacement (824,064 um2) and the SRAMs
+# (770,133 um2) filled 53% of the core at 1.8:1. It is given here as figures, so
+# that a later netlist change moves no edge, and the utilization that results
+# is only reported.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
+
+set core_width 2330.88
+set core_height 1292.76
+set margin_x [expr {10 * $site_width}]
+set margin_y $row_height
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 
 set cell_area 0.0
 set sram_area 0.0
@@ -29,20 +33,6 @@ foreach inst [$block getInsts] {
         incr cells
     }
 }
-
-set utilization 0.53
-set aspect 1.8
-set margin_x [expr {10 * $site_width}]
-set margin_y $row_height
-set core_area [expr {($cell_area + $sram_area) / $utilization}]
-set extra [expr {2 * $aspect * $margin_y - 2 * $margin_x}]
-set core_height [expr {(-$extra + sqrt($extra * $extra + 4 * $aspect * $core_area)) / (2 * $aspect)}]
-
-# Whole rows and sites
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set core_width [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
 
 puts [format "Floorplan: %d cells %.0f um2, %d SRAMs %.0f um2" $cells $cell_area $srams $sram_area]
 puts [format "Floorplan: core %.2f x %.2f um, die %.2f x %.2f um (%.3f:1), utilization %.1f%%" \

@@ -15,14 +15,14 @@ foreach inst [$block getInsts] {
         set box [$inst getBBox]
         set south($route) [expr {[$box yMin] / double($dbu)}]
         set north($route) [expr {[$box yMax] / double($dbu)}]
-        lappend sram_east [expr {[$box xMax] / double($dbu)}]
+        set east($route) [expr {[$box xMax] / double($dbu)}]
         lappend sram_west [expr {[$box xMin] / double($dbu)}]
     }
 }
 set band_a [format "%.2f-%.2f" $north(2) $south(0)]
 set band_b [format "%.2f-%.2f" $north(4) $south(6)]
 set rows_west [tcl::mathfunc::min {*}$sram_west]
-set rows_east [tcl::mathfunc::max {*}$sram_east]
+set rows_east $east(1)
 
 # Fronthaul links
 set_io_pin_constraint -region left:$band_a -pin_names [get_ports {fha_data[*] fha_sid[*] fha_valid fha_strobe}]

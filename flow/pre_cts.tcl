@@ -2,7 +2,6 @@
 
 source flow/reset_trees.tcl
 source flow/scan_enable_tree.tcl
-source flow/register_moves.tcl
 
 # The tree builder drops the clock pins of flops that stand on one point, so the
 # moved cells are legalized first.

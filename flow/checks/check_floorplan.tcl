@@ -100,9 +100,11 @@ if {[catch {
             set area [expr {$area + $value}]
         }
     }
+    # The outline was fixed at RTL freeze for 53%, so a smaller netlist gives
+    # less and only a larger one is an error.
     set utilization [expr {100 * ($area + $sram) / (($x1 - $x0) * ($y1 - $y0))}]
-    result utilization [expr {abs($utilization - 53) <= 1}] \
-        [format "%.2f%% of the core at the floorplan (cells %.0f um2, SRAMs %.0f um2), target 53 +/- 1" \
+    result utilization [expr {$utilization <= 54}] \
+        [format "%.2f%% of the core at the floorplan (cells %.0f um2, SRAMs %.0f um2), 53%% at RTL freeze, at most 54" \
             $utilization $area $sram]
 
     # Outline
@@ -111,8 +113,8 @@ if {[catch {
     set die_width [expr {$die_x1 - $die_x0}]
     set die_height [expr {$die_y1 - $die_y0}]
     set ratio [expr {$die_width / $die_height}]
-    result outline [expr {abs($ratio - 1.8) <= 0.009}] \
-        [format "die %.2f x %.2f um, %.3f:1 east-west, target 1.8:1" $die_width $die_height $ratio]
+    result outline [expr {abs($ratio - 1.8) <= 0.009 && abs($die_width - 2340.48) < 0.01 && abs($die_height - 1300.32) < 0.01}] \
+        [format "die %.2f x %.2f um, %.3f:1 east-west, fixed at RTL freeze as 2340.48 x 1300.32 um" $die_width $die_height $ratio]
     lassign [box_microns $block [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 
     # SRAM rows, from north to south, and orientations
