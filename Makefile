@@ -73,18 +73,40 @@ own-checks:
 	! grep -q '^FAIL' $(OWN_CHECKS)/summary.txt
 
 # Hand-off views
-# The abstract and each corner's timing model are written in sessions of their
-# own, because a session with several corners loaded gives the fast model the
-# slow corner's delays.
+# Every view is written from one set of final results and read back, and the
+# target stops at the first that fails. VIEWS_RESULTS can name an ECO variant's
+# results in place of the base flow's.
 VIEWS = build/views
+VIEWS_RESULTS ?= $(FINAL)
+VIEWS_ENV = VIEWS_RESULTS=$(VIEWS_RESULTS) VIEWS_DIR=$(VIEWS)
+
+# One session a step, logged in $(VIEWS)/work
+define views_step
+	@echo "views: $(1)"
+	@$(2) > $(VIEWS)/work/$(1).log 2>&1 || { tail -20 $(VIEWS)/work/$(1).log; echo "views: $(1) failed"; exit 1; }
+endef
+
 .PHONY: views
-views: final
-	@mkdir -p $(VIEWS)
-	cp $(FINAL)/6_final.gds $(VIEWS)/vyborg_crx.gds
-	cp $(FINAL)/6_final.v $(VIEWS)/vyborg_crx.v
-	cp $(FINAL)/6_final.spef $(VIEWS)/vyborg_crx.spef
-	cp constraints/func.sdc constraints/shift.sdc constraints/common.tcl $(VIEWS)/
-	for corner in slow fast; do \
-		VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) openroad -exit -threads $(NUM_CORES) flow/views.tcl \
-			> $(VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+views: $(if $(filter $(FINAL),$(VIEWS_RESULTS)),final)
+	@for file in 6_final.odb 6_final.gds 6_final.v; do \
+		test -s $(VIEWS_RESULTS)/$$file || { echo "views: $(VIEWS_RESULTS)/$$file is missing"; exit 1; }; \
 	done
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/work
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/vyborg_crx.gds
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS)/vyborg_crx.v
+	$(call views_step,abstract,$(VIEWS_ENV) openroad -exit -threads $(NUM_CORES) flow/abstract.tcl)
+	$(call views_step,check_abstract,$(VIEWS_ENV) openroad -exit -threads $(NUM_CORES) flow/checks/check_abstract.tcl)
+	$(call views_step,model_slow,VIEWS_CORNER=slow $(VIEWS_ENV) openroad -exit -threads $(NUM_CORES) flow/views.tcl)
+	$(call views_step,model_fast,VIEWS_CORNER=fast $(VIEWS_ENV) openroad -exit -threads $(NUM_CORES) flow/views.tcl)
+	$(call views_step,check_models,$(VIEWS_ENV) sta -no_init -exit flow/checks/check_models.tcl)
+	$(call views_step,yosys_slow,yosys -p "read_liberty -lib $(VIEWS)/vyborg_crx_slow.lib")
+	$(call views_step,yosys_fast,yosys -p "read_liberty -lib $(VIEWS)/vyborg_crx_fast.lib")
+	$(call views_step,sdc_func,VIEWS_MODE=func $(VIEWS_ENV) openroad -exit -threads $(NUM_CORES) flow/boundary_sdc.tcl)
+	$(call views_step,sdc_shift,VIEWS_MODE=shift $(VIEWS_ENV) openroad -exit -threads $(NUM_CORES) flow/boundary_sdc.tcl)
+	$(call views_step,check_sdc_func,VIEWS_MODE=func $(VIEWS_ENV) sta -no_init -exit flow/checks/check_boundary.tcl)
+	$(call views_step,check_sdc_shift,VIEWS_MODE=shift $(VIEWS_ENV) sta -no_init -exit flow/checks/check_boundary.tcl)
+	@grep -h "^abstract:\|^slow\|^fast\|^models:" $(VIEWS)/work/check_abstract.log $(VIEWS)/work/check_models.log
+	@grep -h "^Imported" $(VIEWS)/work/yosys_*.log
+	@grep -h "boundary" $(VIEWS)/work/sdc_*.log $(VIEWS)/work/check_sdc_*.log
+	@ls -l $(VIEWS)

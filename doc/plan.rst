@@ -629,6 +629,12 @@ synthesis, of which 44,571 are standard cells without synthesis buffers
 reset after scan replacement. Nothing was removed from the function to reach a
 count.
 
+The floorplan step first gives every tied pin a tie cell of its own (6,025 in
+the current netlist). After the first global placement the flow groups the
+tied pins of each kind by location, up to the Liberty fanout limit of 8 within
+a 40 um square, and keeps one tie cell per group. That leaves 1,265 tie cells
+and removes 4,760 instances, about 34,500 um2.
+
 A quadratic interpolator can also exceed the input range: at mu = 0.5 its
 weights are -1/8, 3/4 and 3/8, so the I samples -32768, 32767, 32767 give
 40,959 (the integer formulas above give the same), and the output saturates
@@ -648,9 +654,10 @@ that reason.
 Floorplan
 ---------
 
-The block is a rectangle of 1.8:1, long side east-west, sized so that standard
-cells and SRAMs fill 53% of the core. The floorplan hook measures the mapped
-cells after scan replacement, so the size follows the netlist:
+The block is a rectangle of 1.8:1, long side east-west, sized at RTL freeze so
+that standard cells and SRAMs filled 53% of the core. The outline was derived
+from the frozen netlist's cells after scan replacement, and the floorplan hook
+now sets it as fixed figures, so that a later netlist change moves no edge:
 
 .. code-block:: text
 
@@ -659,9 +666,15 @@ cells after scan replacement, so the size follows the netlist:
    core        = 2,330.88 x 1,292.76 um
    die         = 2,340.48 x 1,300.32 um (1.800:1)
 
-The eight SRAMs (702.83 x 136.97 um each) stand in four rows of two, 20 um
-apart, 40 um in from the west edge. The west channel carries the link clocks
-from the north-west corner.
+Utilization is whatever the netlist gives inside that outline. With one tie
+cell per tied pin it was 52.9% at the floorplan. Since the tie cells are shared
+(see Size) it is 51.6%.
+
+The eight SRAMs (702.83 x 136.97 um each) stand in four rows of two, 40 um in
+from the west edge. The west channel carries the link clocks from the
+north-west corner. In rows A-north and B-south the two SRAMs stand 20 um
+apart. In rows A-mid and B-mid they stand 80 um apart, which leaves a channel
+through the middle of the rows (see below).
 
 .. list-table::
    :header-rows: 1
@@ -801,7 +814,8 @@ Before the tree, every domain reset and scan_en get buffer trees of their own
 (fanout 8, buf_4 leaves). Their sinks are grouped by zone first (west channel,
 each band, the north strip, the east region), so that no leaf wire crosses an
 SRAM row, and then split by median. The gate between each watch reset
-synchronizer and its monitor's toggle flop moves with them to their domain. Both are held constant in one mode or the other, so
-the resizer does not buffer them. A register whose output reaches only SRAM
-inputs and scan inputs is moved next to the gate that drives its data input,
-so that the long wire across the SRAM rows is on the side with slack.
+synchronizer and its monitor's toggle flop moves with them to their domain.
+Both are held constant in one mode or the other, so the resizer does not buffer
+them. Registers are not moved after repair. An earlier flow moved every
+register that drives only SRAM inputs next to the gate in front of it, which
+left its output wire unbuffered across the SRAM rows.

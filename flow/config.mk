@@ -51,6 +51,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/global_place.tcl
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
 export PLACE_DENSITY = 0.56
 
+# Wire parasitics of every estimate
+export LAYER_PARASITICS_FILE = flow/layer_rc.tcl
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -11,7 +11,7 @@ STAMPS = $(FLOW_WORK)/stamps
 
 RTL = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/common.tcl
-SETTINGS = flow/config.mk flow/tracks.tcl flow/fastroute.tcl
+SETTINGS = flow/config.mk flow/layer_rc.tcl flow/tracks.tcl flow/fastroute.tcl
 
 # Inputs of each stage, by content
 SYNTH_INPUTS = design.json $(RTL) $(CONSTRAINTS) flow/config.mk

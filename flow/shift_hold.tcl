@@ -12,7 +12,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 file copy -force constraints/shift.sdc $::env(RESULTS_DIR)/4_shift.sdc
 load_design 4_cts.odb 4_shift.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 # Shift clock balance

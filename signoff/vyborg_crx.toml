@@ -99,3 +99,16 @@ reason = "the slave answers only OKAY or SLVERR, and bits 31 and 29 to 26 are ze
 # block over 10,000 cells.
 [decks]
 extra_rules = false
+
+# Hand-off views, held to a fresh make views
+[[rebuilt]]
+built = "build/views/vyborg_crx.lef"
+committed = "views/vyborg_crx.lef"
+
+[[rebuilt]]
+built = "build/views/vyborg_crx_slow.lib"
+committed = "views/vyborg_crx_slow.lib"
+
+[[rebuilt]]
+built = "build/views/vyborg_crx_fast.lib"
+committed = "views/vyborg_crx_fast.lib"

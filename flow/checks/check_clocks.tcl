@@ -30,7 +30,7 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(CHECK_SPEF)]} {
     read_spef $::env(CHECK_SPEF)
 } else {
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    source flow/layer_rc.tcl
     if {[file exists [file rootname $::env(CHECK_ODB)].guide]} {
         estimate_parasitics -global_routing
     } else {
