@@ -48,6 +48,7 @@ export POST_PDN_TCL = flow/grid_check.tcl
 # Scan chains are stitched by location after the first global placement, so the
 # final placement sees their wires.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/global_place.tcl
+export PRE_GLOBAL_PLACE_TCL = flow/clock_muxes.tcl
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
 export PLACE_DENSITY = 0.56
 

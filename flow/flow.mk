@@ -16,7 +16,7 @@ SETTINGS = flow/config.mk flow/layer_rc.tcl flow/tracks.tcl flow/fastroute.tcl
 # Inputs of each stage, by content
 SYNTH_INPUTS = design.json $(RTL) $(CONSTRAINTS) flow/config.mk
 FLOORPLAN_INPUTS = $(SETTINGS) flow/scan.tcl flow/floorplan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/grid_check.tcl
-PLACE_INPUTS = $(SETTINGS) flow/global_place.tcl flow/scan_stitch.tcl flow/tie_share.tcl flow/pins.tcl flow/report_place.tcl
+PLACE_INPUTS = $(SETTINGS) flow/global_place.tcl flow/scan_stitch.tcl flow/tie_share.tcl flow/clock_muxes.tcl flow/pins.tcl flow/report_place.tcl
 
 # A stage runs again only when the hash of its inputs, the previous stage's hash
 # and the tool versions differs from the one kept beside its result.
