@@ -33,7 +33,7 @@ foreach domain {core cfg fha fhb air} {
     }
     $mux setOrient [$top_row getOrient]
     $mux setLocation $x [$row_box yMin]
-    $mux setPlacementStatus FIXED
+    $mux setPlacementStatus FIRM
     lappend next_free $x [expr {$x + $width}]
     puts [format "Clock mux %s at (%.2f, %.2f) um under %s_clk" $domain [expr {$x / double($dbu)}] \
         [expr {[$row_box yMin] / double($dbu)}] $domain]
