@@ -33,8 +33,10 @@ check-clocks:
 
 # Sign-off of the routed block
 # Every result is built again from the sources when its inputs changed, then the
-# sign-off command and the project's own checks run on the final layout. All of
-# them run, and the target fails at the end if any of them failed.
+# hand-off views, the sign-off command and the project's own checks run on the
+# final layout. The sign-off run holds the committed abstract and timing models
+# to the fresh views. All of them run, and the target fails at the end if any of
+# them failed.
 FINAL = build/flow-route/results/ihp-sg13g2/vyborg_crx/base
 FINAL_REPORTS = build/flow-route/reports/ihp-sg13g2/vyborg_crx/base
 OWN_CHECKS = build/own-checks
@@ -42,7 +44,7 @@ OWN_CHECKS = build/own-checks
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff power-sources own-checks
-signoff: final power-sources
+signoff: final power-sources views
 	@rm -rf $(OWN_CHECKS)
 	@mkdir -p $(OWN_CHECKS)
 	signoff run signoff/vyborg_crx.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff \

@@ -7,6 +7,12 @@ set of cases came from a later reading of the plan. Each finding below has a
 failing case, the fix that the specification now carries, and the test or run
 that covers it. Bench runs are named by their plusargs (tb/README.rst).
 
+Rows 17 to 25 come from the whole layout runs after RTL freeze. The floorplan
+change of rows 17 to 21 (the channel through the middle rows, and the
+placement region that it was compared with) was reviewed from the
+requirements and the changed plan alone. That review ran at the same time as
+the two placement trials, not before them.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -146,3 +152,80 @@ that covers it. Bench runs are named by their plusargs (tb/README.rst).
      - The active stream ID is kept in cfg_clk and changes only when software
        sets the enable. The link loads it again after every link reset.
      - test=review (link loss with a pending stream ID write)
+   * - 17
+     - The rate loop serves all eight SRAMs but fills band A, and rows A-mid
+       and B-mid stand back to back from x = 40 to 1,466 um with Metal1 to
+       Metal4 blocked, so every net to routes 4 to 7 went round the rows'
+       east end. In signoff-3 the write count select missed setup by
+       2.561 ns and the read address of route 5 by 2.207 ns.
+     - serious
+     - The two SRAMs of each middle row stand 80 um apart, a channel through
+       the rows at mid-width.
+     - place-10 and grt-5 (+0.306 ns at placement, -0.025 ns at global
+       route); signoff-4
+   * - 18
+     - The channel shortens the worst wire to band B by at most 756 um (route
+       5), worth 0.2 to 0.4 ns of a 2.2 ns miss, so it cannot close those
+       paths alone while the wire stays inside a one-cycle path.
+     - serious
+     - Partly fixed: the estimate now sees the real wire load (finding 22).
+       Registering the selected write count in each band and a transport
+       register before each SRAM's read port would leave only
+       register-to-register wires across the bands, at one more pipeline
+       cycle (25 of the 28 allowed at order 2). Not done yet, since it
+       changes the pipeline and the reference model.
+     - signoff-4 setup figures
+   * - 19
+     - A placement region for the loop is a fence for the global placer. At
+       the corner of band A and the east region it pushes band A's history and
+       read registers away from their pins and fills the rest of the east
+       region to about 63%.
+     - serious
+     - No region is used. With the region held only through global placement
+       (place-11) global route still failed 1,045 endpoints by up to 1.65 ns.
+     - place-11 (stopped in global route)
+   * - 20
+     - The channel's 60 um placeable column might carry no VDD and VSS
+       TopMetal1 stripe pair, and its rows would then be unsupplied.
+     - minor
+     - Checked: a VSS stripe at x = 773.3 um and a VDD stripe at 811.1 um
+       pass over the column, so its 79 row pieces join the grid.
+     - the flow's grid check after the power grid; sign-off grid and lvs
+       (signoff-4)
+   * - 21
+     - With shared tie cells the netlist fills only about 51.8% of the
+       outline that was fixed at RTL freeze for 53%.
+     - minor
+     - None. The outline stays fixed as the specification's goal
+       (die_area_um2), and the floorplan check reports the utilization and
+       fails only above 54%.
+     - floorplan check
+   * - 22
+     - The flow's wire estimate gave Metal5 0.086 fF/um against 0.199 fF/um
+       extracted at the slow corner, so long rate loop nets read 1 to 3 ns
+       faster at global route than at sign-off, and their repair never ran.
+     - serious
+     - The flow reads its own wire parasitics, fitted to the extraction, in
+       every stage.
+     - runs/correlation-1.rst; signoff-4
+   * - 23
+     - No ECO stage ran on the routed database, so slew and capacitance
+       misses that only extraction showed (42 and 49 in signoff-3) stayed.
+     - serious
+     - Open. A scripted eco stage after the final stage is to repair design,
+       setup and hold on extracted parasitics in both modes and route the
+       changes incrementally.
+     - signoff-4
+   * - 24
+     - Registers that drive only SRAM pins were moved next to their data
+       driver after repair, which left their long output wire unbuffered
+       across the SRAM rows.
+     - minor
+     - The move is removed.
+     - signoff-4
+   * - 25
+     - Scan replacement gave every flop without a reset a tie cell of its own
+       on its reset pin, 6,025 tie cells, an eighth of the instances.
+     - minor
+     - Tied pins share a tie cell, at most 8 within a 40 um square.
+     - place-10 (1,265 tie cells)

@@ -666,9 +666,9 @@ now sets it as fixed figures, so that a later netlist change moves no edge:
    core        = 2,330.88 x 1,292.76 um
    die         = 2,340.48 x 1,300.32 um (1.800:1)
 
-Utilization is whatever the netlist gives inside that outline. With one tie
-cell per tied pin it was 52.9% at the floorplan. Since the tie cells are shared
-(see Size) it is 51.6%.
+Utilization is whatever the netlist gives inside that outline. At the
+floorplan, with one tie cell per tied pin, it is 52.9%. Once the tie cells are
+shared after the first global placement (see Sizing) it is about 51.8%.
 
 The eight SRAMs (702.83 x 136.97 um each) stand in four rows of two, 40 um in
 from the west edge. The west channel carries the link clocks from the
@@ -715,13 +715,34 @@ gave 65.2% there and -4.15 ns (runs/place-regions.rst), which is design review
 finding 5's case. Its remedy, the crossbar's halves at the east ends of the
 bands, needs the crossbar split into two instances, and is not done.
 
-A region for the rate loop alone was tried as well (runs/place-7.rst). The
-loop computes the read addresses of all eight SRAMs, and placed freely it fills
-band A, so the address logic of routes 4 to 7 reaches band B round the rows'
-east end (Metal2 to Metal4 are blocked over the SRAMs, Metal5 carries their
-supply stripes, and no buffer can stand there). Held at the corner of band A
-and the east region, the loop's own paths came out 3.6 ns short after the tree,
-so the flow uses no region.
+The rate loop computes the read addresses of all eight SRAMs and reads all
+eight write counts, but it is too large for the corner of the east region and
+the placer puts it in band A. Rows A-mid and B-mid, back to back, block
+Metal1 to Metal3 and nearly all of Metal4 over 274 um of height, and Metal5
+carries their supply stripes, so with the rows 20 um apart every net from band A
+to band B went round the rows' east end or through the west channel, where the
+placer did not expect it. In signoff-3 that cost 2.6 ns of setup on the loop's
+paths to routes 4 to 7. The two SRAMs of each middle row therefore stand 80 um
+apart, which opens a channel through both rows at mid-width (x = 747.6 to
+828.0 um). With the keep-outs its placeable part is 60 um wide, and a VSS
+(x = 773.3 um) and a VDD (x = 811.1 um) TopMetal1 stripe pass over it, so its
+79 row pieces are supplied like any other. Routes 3 and 7 end 60 um further east than
+routes 1 and 5, and the east region loses 60 x 274 um.
+
+Two other ways were tried on the same netlist. A region that held the loop at
+the corner of band A and the east region (runs/place-7.rst) fixed the topology
+but left the loop's own paths 3.6 ns short after the tree, and with the region
+used only for global placement (place-11) global route still found 1,045
+failing endpoints at -1.65 ns and 20% more wire than with the channel. The
+channel gave +0.306 ns at placement and -0.025 ns at global route (place-10,
+grt-5), against +0.138 and -0.508 ns in signoff-3.
+
+Note that the channel shortens the loop's wires to band B but does not take
+them out of the one-cycle paths. The write count select and the read address
+enable still cross from band A to band B within one core cycle. Registering
+the selected write count inside each band and adding a transport register in
+front of each SRAM's read port would leave only register-to-register wires
+there, at the cost of one more pipeline cycle (see the design review).
 
 Pins
 ~~~~

@@ -71,3 +71,30 @@ pins:
    FAIL chain/8                36 flops, clock fhb, does not reach scan_out, net u_fh_rx_b/port_data\[0\] feeds 2 SCD pins
    FAIL chain/cover            6208 scan flops on chains, 364 on none, 0 on several
    check_floorplan: 3 failed
+
+Fixed outline
+-------------
+
+Since the outline was fixed at RTL freeze, the check holds the die to
+2,340.48 x 1,300.32 um and fails utilization only above 54%.
+``tests/cases/bad_outline.tcl`` grows the die of the placed database by
+9.6 um east-west and 5.32 um north-south, which keeps 1.8:1. On the placement
+of signoff-4 the check then fails the outline, and every pin group that no
+longer touches its edge:
+
+.. code-block:: text
+
+   PASS utilization            52.91% of the core at the floorplan (cells 824064 um2, SRAMs 770133 um2), 53% at RTL freeze, at most 54
+   FAIL outline                die 2350.08 x 1305.64 um, 1.800:1 east-west, fixed at RTL freeze as 2340.48 x 1300.32 um
+   FAIL pins/tdm               36 pins on the east edge within 435.2 to 870.4 um, misplaced: {tdm_data[0]} {tdm_data[10]} ...
+   FAIL pins/link_clocks       2 pins on the north edge within 0.0 to 45.2 um, misplaced: fha_clk fhb_clk
+
+The run exited with a non-zero status.
+
+Channel through the middle rows
+-------------------------------
+
+The check also holds the gap between the two SRAMs of rows A-mid and B-mid to
+at least 80 um (results channel/A-mid and channel/B-mid). Run on signoff-3's
+placement, which has no channel, both failed with the SRAMs 20.05 um apart.
+The channel runs place them 80.4 um apart (x = 747.6 to 828.0 um).

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Setup slack is core_clk's at the slow corner, the worst clock in every run. Hold
+Setup slack is the worst clock's at the slow corner, which was core_clk in every
+run up to grt-6 (in grt-7 it is cfg_clk, with core_clk at +0.006 ns). Hold
 is the worst of all clocks at the fast corner, with ideal clocks and before any
 repair. Overflow is global placement's final density overflow up to ci-1, and the
 global route's overflow from grt-1 on. Hold after the tree is with propagated
@@ -38,4 +39,13 @@ place-9                   global placement    -0.486    -3.13     -0.350     not
 cts-6 (signoff-3)         clock tree          0.206     0.00      0.100      n/a       not run    not kept
 grt-4 (signoff-3)         global route        -0.508    -1.41     0.100      0         not run    not kept
 signoff-3                 detailed route      -2.561    -29.64    0.050      0         0          1,122,320
+place-10 (channel-1)      global placement    0.306     0.00      -0.351     0.192     not run    827,307
+place-11 (channel-1)      global placement    -0.503    -2.89     -0.350     0.193     not run    836,841
+cts-7 (channel-1)         clock tree          0.305     0.00      0.099      n/a       not run    944,823
+cts-8 (channel-1)         clock tree          0.025     0.00      0.085      n/a       not run    955,886
+grt-5 (channel-1)         global route        -0.025    -0.09     0.144      0         not run    1,080,277
+grt-6 (channel-1)         stopped in repair   -1.650    -267.6    not kept   0         not run    not kept
+place-12 (clock-mux-1)    global placement    0.228     0.00      -0.356     0.193     not run    825,220
+cts-9 (clock-mux-1)       clock tree          0.237     0.00      0.100      n/a       not run    944,123
+grt-7 (clock-mux-1)       global route        -0.052    -0.05     0.100      0         not run    1,082,152
 ========================  ==================  ========  ========  =========  ========  =========  ==========

@@ -152,6 +152,7 @@ if {[catch {
             [lindex $west_box 1] [join $orients /] [expr {$fixed ? "fixed" : "not fixed"}] \
             [expr {$previous eq "" || [lindex $west_box 3] <= [lindex $previous 1] + 0.01 ? "in order" : "out of order"}]]
         set row_box($row) [list [lindex $west_box 0] [lindex $west_box 1] [lindex $east_box 2] [lindex $west_box 3]]
+        set row_gap($row) [list [lindex $west_box 2] [lindex $east_box 0]]
         set previous $west_box
     }
 
@@ -174,6 +175,13 @@ if {[catch {
     }
     result sram_legal [expr {[llength $illegal] == 0}] \
         [expr {[llength $illegal] ? [join $illegal ", "] : "inside the core, on the grid, no overlap"}]
+
+    # Channel through the middle rows
+    foreach row {A-mid B-mid} {
+        set gap [expr {[lindex $row_gap($row) 1] - [lindex $row_gap($row) 0]}]
+        result channel/$row [expr {$gap >= 79.9}] \
+            [format "SRAMs %.2f um apart (x = %.2f to %.2f um), at least 80" $gap {*}$row_gap($row)]
+    }
 
     set back_to_back [expr {[lindex $row_box(A-mid) 1] - [lindex $row_box(B-mid) 3]}]
     result back_to_back [expr {$back_to_back >= 0 && $back_to_back < 3.8}] \
