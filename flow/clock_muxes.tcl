@@ -38,37 +38,3 @@ foreach domain {core cfg fha fhb air} {
     puts [format "Clock mux %s at (%.2f, %.2f) um under %s_clk" $domain [expr {$x / double($dbu)}] \
         [expr {[$row_box yMin] / double($dbu)}] $domain]
 }
-
-# scan_clk branches
-# One buffer at the scan_clk pin drives only the core_clk and cfg_clk muxes
-# beside it, and another the long branch to the link and air muxes at the
-# corners, so that the corners' wire does not load core_clk's way in.
-set scan_net [[$block findBTerm scan_clk] getNet]
-set scan_pin [lindex [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBoxes] 0]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-foreach {branch domains} {near {core cfg} far {fha fhb air}} {
-    set buffer [odb::dbInst_create $block $buffer_master scan_clk_$branch]
-    set branch_net [odb::dbNet_create $block scan_clk_$branch]
-    [$buffer findITerm A] connect $scan_net
-    [$buffer findITerm X] connect $branch_net
-    foreach domain $domains {
-        set mux [$block findInst u_reset_ctrl/u_clock_mux_$domain/u_cell]
-        set moved 0
-        foreach iterm [$mux getITerms] {
-            if {[$iterm getNet] eq $scan_net} {
-                $iterm disconnect
-                $iterm connect $branch_net
-                incr moved
-            }
-        }
-        if {$moved != 1} { error "clock mux of $domain has $moved pins on scan_clk" }
-    }
-    $buffer setLocation [$scan_pin xMin] [$row_box yMin]
-    $buffer setPlacementStatus PLACED
-}
-foreach iterm [$scan_net getITerms] {
-    if {![string match scan_clk_* [[$iterm getInst] getName]]} {
-        error "scan_clk reaches [[$iterm getInst] getName] as well"
-    }
-}
-puts "scan_clk split into a near branch (core, cfg) and a far branch (fha, fhb, air)"
