@@ -229,3 +229,22 @@ the two placement trials, not before them.
      - minor
      - Tied pins share a tie cell, at most 8 within a 40 um square.
      - place-10 (1,265 tie cells)
+   * - 26
+     - In shift mode every tree hangs from scan_clk. With the clock muxes
+       placed near the middle of their trees and scan_clk's buf_2 port buffer
+       driving all five over the die, insertion from scan_clk read 2.964 to
+       3.411 ns in signoff-3, against 2.7 ns.
+     - serious
+     - Each mux is fixed in the top row under its clock port, and the
+       scan_clk port buffer is a buf_16.
+     - runs/clock-mux-1.rst (cts-10); own clock check in shift mode
+       (signoff-4)
+   * - 27
+     - The incremental global routes after the timing repair can send a net
+       between the bands round the SRAM rows. In grt-9 a select net of
+       245 x 390 um was routed past the rows' east end, 418 fF on a buf_1,
+       and setup went from +0.028 ns at the end of the repair to -1.503 ns.
+     - serious
+     - Design and timing are repaired once more on the final global route.
+       The channel's capacity stays the limit (row 18).
+     - runs/clock-mux-1.rst (grt-9); grt-10

@@ -48,4 +48,10 @@ grt-6 (channel-1)         stopped in repair   -1.650    -267.6    not kept   0  
 place-12 (clock-mux-1)    global placement    0.228     0.00      -0.356     0.193     not run    825,220
 cts-9 (clock-mux-1)       clock tree          0.237     0.00      0.100      n/a       not run    944,123
 grt-7 (clock-mux-1)       global route        -0.052    -0.05     0.100      0         not run    1,082,152
+place-13 (clock-mux-1)    global placement    0.022     0.00      -0.353     0.194     not run    823,730
+place-14 (clock-mux-1)    global placement    0.218     0.00      -0.352     0.195     not run    822,558
+cts-10 (clock-mux-1)      clock tree          0.328     0.00      0.100      n/a       not run    944,183
+cts-11 (clock-mux-1)      clock tree          0.230     0.00      0.100      n/a       not run    942,811
+grt-8 (clock-mux-1)       global route        0.040     0.00      0.109      0         not run    1,074,118
+grt-9 (clock-mux-1)       global route        -1.503    -5.61     -0.325     0         not run    1,073,345
 ========================  ==================  ========  ========  =========  ========  =========  ==========
