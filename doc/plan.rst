@@ -802,8 +802,11 @@ own drop above them is not part of it.
 Clock structure
 ~~~~~~~~~~~~~~~
 
-Every clock enters on the north edge and passes its domain's clock mux in the
-reset control near the pins. core_clk and cfg_clk are balanced to each other,
+Every clock enters on the north edge and passes its domain's clock mux, which
+is fixed in the top row under the clock's pin before global placement. Left to
+the placer, the muxes went to the middle of their trees, up to 870 um from the
+pins, and scan_clk then crossed the die to reach them, which put shift-mode
+insertion over 4 ns. core_clk and cfg_clk are balanced to each other,
 because the core reads the register file directly. The link clocks run down
 the west channel to their receivers and the write ports of their band's SRAMs.
 air_clk feeds the TDM side at the east edge.
@@ -826,6 +829,9 @@ the balance:
   loads split by position behind copies of itself.
 * The earlier of core_clk and cfg_clk gets buf_16 stages behind its mux until
   their mean sink arrivals are within 0.1 ns.
+* scan_clk's port buffer is a buf_16, because it drives all five muxes over
+  2.3 mm of wire. The flow's buf_2 there added about 1 ns to every shift-mode
+  insertion.
 * In shift mode scan_clk reaches every tree through its mux. The link and air
   trees are shorter than core_clk's, so delay cells on scan_clk's input of their
   muxes bring each tree's mean arrival within 0.1 ns of core_clk's. The
