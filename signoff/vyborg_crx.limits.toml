@@ -90,3 +90,10 @@ max = 20.0
 [[goal]]
 figure = "bench_latency_shift_samples"
 max = 1.0
+
+# Outline fixed at RTL freeze: 53% starting utilization at 1.8:1, long side
+# east-west, from the frozen netlist's cells after scan replacement and the
+# eight SRAMs: die 2,340.48 x 1,300.32 um
+[[goal]]
+figure = "die_area_um2"
+max = 3043373.0
