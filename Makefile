@@ -12,6 +12,7 @@ ci: function ci-flow
 
 include flow/flow.mk
 include flow/scan.mk
+include flow/eco.mk
 
 # Four-state reset check of a netlist (default: the synthesized one)
 XCHECK_NETLIST ?= $(RESULTS)/1_2_yosys.v
@@ -37,14 +38,18 @@ check-clocks:
 # final layout. The sign-off run holds the committed abstract and timing models
 # to the fresh views. All of them run, and the target fails at the end if any of
 # them failed.
-FINAL = build/flow-route/results/ihp-sg13g2/vyborg_crx/base
-FINAL_REPORTS = build/flow-route/reports/ihp-sg13g2/vyborg_crx/base
+# The routed layout that sign-off reads is the ECO's (make eco). FINAL_VARIANT=base
+# takes the base flow's final results in its place.
+FINAL_VARIANT ?= eco
+FINAL_STAGE = $(if $(filter eco,$(FINAL_VARIANT)),eco,final)
+FINAL = build/flow-route/results/ihp-sg13g2/vyborg_crx/$(FINAL_VARIANT)
+FINAL_REPORTS = build/flow-route/reports/ihp-sg13g2/vyborg_crx/$(FINAL_VARIANT)
 OWN_CHECKS = build/own-checks
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff power-sources own-checks
-signoff: final power-sources views
+signoff: $(FINAL_STAGE) power-sources views
 	@rm -rf $(OWN_CHECKS)
 	@mkdir -p $(OWN_CHECKS)
 	signoff run signoff/vyborg_crx.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff \
@@ -54,7 +59,7 @@ signoff: final power-sources views
 	@test "$$(cat $(OWN_CHECKS)/signoff.status)" = 0
 
 # Feed points for the IR-drop analysis, from the final layout
-power-sources: final
+power-sources: $(FINAL_STAGE)
 	POWER_ODB=$(FINAL)/6_final.odb POWER_TOML=signoff/vyborg_crx.power.toml \
 		openroad -exit -threads 1 flow/power_sources.tcl
 
@@ -89,7 +94,7 @@ define views_step
 endef
 
 .PHONY: views
-views: $(if $(filter $(FINAL),$(VIEWS_RESULTS)),final)
+views: $(if $(filter $(FINAL),$(VIEWS_RESULTS)),$(FINAL_STAGE))
 	@for file in 6_final.odb 6_final.gds 6_final.v; do \
 		test -s $(VIEWS_RESULTS)/$$file || { echo "views: $(VIEWS_RESULTS)/$$file is missing"; exit 1; }; \
 	done

@@ -6,9 +6,9 @@ design = "design.json"
 related_clocks = [["cfg_clk", "core_clk"]]
 
 [files]
-synth = "build/flow-route/results/ihp-sg13g2/vyborg_crx/base/1_2_yosys.v"
-odb = "build/flow-route/results/ihp-sg13g2/vyborg_crx/base/6_final.odb"
-gds = "build/flow-route/results/ihp-sg13g2/vyborg_crx/base/6_final.gds"
+synth = "build/flow-route/results/ihp-sg13g2/vyborg_crx/eco/1_2_yosys.v"
+odb = "build/flow-route/results/ihp-sg13g2/vyborg_crx/eco/6_final.odb"
+gds = "build/flow-route/results/ihp-sg13g2/vyborg_crx/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
