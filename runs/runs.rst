@@ -54,4 +54,7 @@ cts-10 (clock-mux-1)      clock tree          0.328     0.00      0.100      n/a
 cts-11 (clock-mux-1)      clock tree          0.230     0.00      0.100      n/a       not run    942,811
 grt-8 (clock-mux-1)       global route        0.040     0.00      0.109      0         not run    1,074,118
 grt-9 (clock-mux-1)       global route        -1.503    -5.61     -0.325     0         not run    1,073,345
+signoff-4                 detailed route      -0.048    -0.11     0.079      0         0          1,074,199
+cts-12 (signoff-5)        clock tree          0.329     0.00      0.100      n/a       not run    944,219
+grt-10 (signoff-5)        global route        0.048     0.00      0.101      0         not run    1,073,958
 ========================  ==================  ========  ========  =========  ========  =========  ==========
