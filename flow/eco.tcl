@@ -83,6 +83,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 if {$mode eq "func"} {
     source flow/eco_clock_slew.tcl
     repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
+    set dbu [$block getDbUnitsPerMicron]
+    source flow/eco_macro_outputs.tcl
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 }
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
