@@ -77,7 +77,7 @@ The die is 2,340.48 x 1,300.32 um. Data enters on the west edge at the height
 of its link's band and leaves in the middle of the east edge. Everything else
 enters on the north edge. The pins are 0.2 x 0.72 um rectangles on Metal2 on
 the north edge and 0.72 x 0.2 um on Metal3 on the west and east edges. The
-positions below are those of signoff-3's layout, measured from the south-west
+positions below are those of signoff-6's layout, measured from the south-west
 corner. They follow the SRAM rows, so they move when the floorplan does.
 
 .. list-table::
@@ -86,17 +86,17 @@ corner. They follow the SRAM rows, so they move when the floorplan does.
    * - pins
      - edge
      - layer
-     - signoff-3 (um)
+     - signoff-6 (um)
      - placed
    * - fha_data, fha_sid, fha_valid, fha_strobe
      - west
      - Metal3
-     - y = 762.30 to 1,040.34
+     - y = 755.58 to 1,040.34
      - beside band A, between SRAM rows A-mid and A-north
    * - fhb_data, fhb_sid, fhb_valid, fhb_strobe
      - west
      - Metal3
-     - y = 158.34 to 460.74
+     - y = 160.86 to 460.74
      - beside band B, between rows B-south and B-mid
    * - tdm_data, tdm_sid, tdm_valid, tdm_frame
      - east
@@ -240,8 +240,8 @@ test mode that the constraints cover.
 
 Chain i runs from scan_in[i] to scan_out[i] inside one clock tree, so no
 lockup latch is needed. The flow stitches the chains by location after global
-placement. The lengths are signoff-3's, and our scan flush simulation shifted
-through all ten on the final netlist.
+placement. The lengths are signoff-6's, and our scan flush simulation shifted
+through all ten on its final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -253,43 +253,43 @@ through all ten on the final netlist.
    * - 0
      - core_clk
      - 881
-     - 15,594
+     - 16,224
    * - 1
      - core_clk
      - 881
-     - 16,861
+     - 16,998
    * - 2
      - core_clk
      - 882
-     - 17,617
+     - 17,129
    * - 3
      - core_clk
      - 881
-     - 18,199
+     - 19,657
    * - 4
      - core_clk
      - 881
-     - 21,920
+     - 23,118
    * - 5
      - core_clk
      - 882
-     - 20,566
+     - 21,195
    * - 6
      - cfg_clk
      - 728
-     - 14,035
+     - 13,867
    * - 7
      - fha_clk
      - 202
-     - 7,675
+     - 7,565
    * - 8
      - fhb_clk
      - 202
-     - 7,474
+     - 10,031
    * - 9
      - air_clk
      - 152
-     - 6,187
+     - 5,808
 
 In functional operation test_mode and scan_en must be low and scan_in is held
 static. scan_out[i] then follows the last flop of chain i and is left unread.

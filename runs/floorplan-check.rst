@@ -97,4 +97,9 @@ Channel through the middle rows
 The check also holds the gap between the two SRAMs of rows A-mid and B-mid to
 at least 80 um (results channel/A-mid and channel/B-mid). Run on signoff-3's
 placement, which has no channel, both failed with the SRAMs 20.05 um apart.
-The channel runs place them 80.4 um apart (x = 747.6 to 828.0 um).
+On the placement of commit d61a379 in CI both pass:
+
+.. code-block:: text
+
+   PASS channel/A-mid          SRAMs 80.05 um apart (x = 748.03 to 828.08 um), at least 80
+   PASS channel/B-mid          SRAMs 80.05 um apart (x = 748.03 to 828.08 um), at least 80
