@@ -212,10 +212,10 @@ the two placement trials, not before them.
      - No ECO stage ran on the routed database, so slew and capacitance
        misses that only extraction showed (42 and 49 in signoff-3) stayed.
      - serious
-     - Open. A scripted eco stage after the final stage is to repair design,
-       setup and hold on extracted parasitics in both modes and route the
-       changes incrementally.
-     - signoff-4
+     - The eco stage after the final stage repairs clock pin slew, SRAM
+       output load, slew, capacitance, fanout, setup and hold on extracted
+       parasitics in both modes and routes the changed nets incrementally.
+     - runs/eco-1.rst; signoff-6
    * - 24
      - Registers that drive only SRAM pins were moved next to their data
        driver after repair, which left their long output wire unbuffered
