@@ -846,3 +846,28 @@ Both are held constant in one mode or the other, so the resizer does not buffer
 them. Registers are not moved after repair. An earlier flow moved every
 register that drives only SRAM inputs next to the gate in front of it, which
 left its output wire unbuffered across the SRAM rows.
+
+ECO on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last picoseconds are repaired on the routed layout, where the parasitics
+are the extracted ones (``make eco``). The stage extracts the layout with the
+kit's rules and scales the capacitance by 1.12 and 0.88 for the slow and fast
+corners, as the sign-off extraction does, so its slack agrees with sign-off's
+within a few picoseconds. In functional mode it then
+
+* gives every clock net whose sinks see more than 0.13 ns of slew at the slow
+  corner a buf_16 at the centre of those sinks. The tree builder places some
+  branch buffers on the far side of an SRAM row from their loads, and the wire
+  then runs round the row. The sign-off limit is 150 ps at the typical corner,
+  and these wires read about 10% more at the slow one.
+* puts a buf_4 beside every SRAM output pin over its 64 fF limit, which
+  repair_design does not touch,
+* repairs slew, capacitance and fanout with a 10% margin, setup with 0.05 ns
+  and hold with 0.05 ns.
+
+Cells that kept their place and master are locked during legalization, and
+only nets whose pins changed or moved lose their wires before the incremental
+global and detailed route. Shift-mode hold is then checked on the new layout
+and repaired in a second round only where it misses. The results form the
+ORFS flow variant eco, from which sign-off, the views and our checks read.
