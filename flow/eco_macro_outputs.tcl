@@ -1,11 +1,16 @@
-# SRAM outputs over their load limit
+# SRAM outputs near their load limit
 
 # repair_design leaves a macro's output pin alone, and a read data pin with a
 # long wire to its register can exceed the SRAM's 64 fF limit once extracted.
-# Each such pin gets a buf_4 beside it that takes the whole load.
+# Each pin within 10% of its limit gets a buf_4 beside it that takes the whole
+# load. The 10% covers the change of the extraction after the reroute: in one
+# ECO a pin at 63.9 fF was left and read 64.95 fF at sign-off. The design-wide
+# limit below only selects the pins and is lifted again at once.
+set_max_capacitance 0.0576 [current_design]
 sta::redirect_string_begin
 report_check_types -max_capacitance -violators -scenes slow -format end
 set violators [sta::redirect_string_end]
+set_max_capacitance 10.0 [current_design]
 set macro_buffers 0
 foreach line [split $violators \n] {
     set name [lindex $line 0]
@@ -19,4 +24,4 @@ foreach line [split $violators \n] {
         -net_name eco_macro_output_${macro_buffers}_net
     incr macro_buffers
 }
-puts "SRAM outputs over their capacitance limit: $macro_buffers buffered"
+puts "SRAM outputs within 10% of their capacitance limit: $macro_buffers buffered"

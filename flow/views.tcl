@@ -75,10 +75,36 @@ set_propagated_clock [all_clocks]
 
 write_timing_model -library_name vyborg_crx_$corner $out/work/vyborg_crx_$corner.lib
 
-# Title line
+# Title line, and timing groups in a fixed order
+# The model writer lists a pin's checks against several clocks in an order that
+# changes from run to run (rst_n's checks against each domain), so each pin's
+# timing groups are sorted, and a rebuilt model equals the committed one.
 set file [open $out/work/vyborg_crx_$corner.lib]
 set text [read $file]
 close $file
+set lines {}
+set groups {}
+set group ""
+foreach line [split $text \n] {
+    if {$group ne ""} {
+        append group \n $line
+        if {$line eq "      \}"} {
+            lappend groups $group
+            set group ""
+        }
+        continue
+    }
+    if {$line eq "      timing() \{"} {
+        set group $line
+        continue
+    }
+    if {[llength $groups]} {
+        lappend lines {*}[lsort $groups]
+        set groups {}
+    }
+    lappend lines $line
+}
+set text [join $lines \n]
 set file [open $out/vyborg_crx_$corner.lib w]
 puts -nonewline $file "/* vyborg_crx timing model, $corner corner, functional mode, written by make views */\n$text"
 close $file
