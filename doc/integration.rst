@@ -41,7 +41,7 @@ whole sample.
 
 Requirement 5 allows a route 20 us from the clock's return to relock, with
 its latency within one air sample of its value before the stop. The latency
-after a restart is again D samples plus the fixed pipeline. In signoff-3 the
+after a restart is again D samples plus the fixed pipeline. In signoff-6 the
 testbench's restart runs stopped each link clock three times and air_clk four
 times per seed, at random phases, and timed each relock to the route's first
 unmuted sample at the TDM port. A route on a returning link relocked about
@@ -149,7 +149,7 @@ same net, at 283 points for VDD and 248 for VSS (flow/power_sources.tcl
 writes them into the sign-off configuration). A different strap plan needs
 the analysis to be run again at its crossings.
 
-signoff-3's static analysis, at 88.1 mW (about 73 mA) from the testbench's
+signoff-6's static analysis, at 87.46 mW (about 73 mA) from the testbench's
 workload run at the typical corner, gave these drops from the crossings to
 the cells:
 
@@ -157,17 +157,17 @@ the cells:
    :header-rows: 1
 
    * - rail
-     - worst drop (signoff-3)
+     - worst drop (signoff-6)
      - limit for both levels together
      - left for the chip's grid
    * - VDD
-     - 1.52 mV (0.127%)
+     - 1.48 mV (0.123%)
      - 30 mV (2.5% of 1.2 V)
-     - 28.48 mV
+     - 28.52 mV
    * - VSS
-     - 1.43 mV (0.119%)
+     - 1.89 mV (0.158%)
      - 30 mV
-     - 28.57 mV
+     - 28.11 mV
 
 The drops of the block and of the chip's grid above the crossings add, so the
 chip's grid from its supply pads down to the straps may drop at most the
@@ -179,7 +179,7 @@ Clock insertion and skew
 ------------------------
 
 Every clock enters on the north edge and passes its domain's clock mux near
-the pins. Our clock check of signoff-3's final layout measured these delays
+the pins. Our clock check of signoff-6's final layout measured these delays
 from each clock port to the flop and SRAM clock pins of its tree, at the slow
 corner with the flow's extraction and the constraints' 5% late derate. In
 shift mode all trees hang from scan_clk, and the delay counts from that
@@ -195,33 +195,32 @@ port.
      - shift, earliest to latest (ns)
    * - core_clk
      - 5,296
-     - 2.008 to 2.618
-     - 0.609
-     - 2.802 to 3.411
+     - 1.643 to 2.201
+     - 0.559
+     - 1.828 to 2.387
    * - cfg_clk
      - 728
-     - 2.203 to 2.366
-     - 0.163
-     - 3.183 to 3.345
+     - 1.854 to 2.346
+     - 0.492
+     - 2.038 to 2.530
    * - fha_clk
      - 206
-     - 1.085 to 1.292
-     - 0.207
-     - 2.757 to 2.964
+     - 1.207 to 1.372
+     - 0.165
+     - 2.126 to 2.291
    * - fhb_clk
      - 206
-     - 1.379 to 1.829
-     - 0.451
-     - 2.851 to 3.301
+     - 1.514 to 1.932
+     - 0.418
+     - 1.822 to 2.240
    * - air_clk
      - 152
-     - 0.973 to 0.990
-     - 0.017
-     - 3.083 to 3.100
+     - 1.065 to 1.086
+     - 0.021
+     - 1.943 to 1.964
 
-The targets are 0.6 ns of skew and 2.7 ns of insertion per domain. core_clk's
-skew and all shift-mode insertions are over them in signoff-3, and both
-stand open. The port budgets in the constraints count from each clock's mean
+The targets are 0.6 ns of skew and 2.7 ns of insertion per domain, and every
+domain meets them in both modes in signoff-6. The port budgets in the constraints count from each clock's mean
 arrival at the block's registers, which lies between the earliest and latest
 figures above, so the clocks of the deframer, the converter interface and the
 control fabric are balanced against that arrival. The
