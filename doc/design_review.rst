@@ -215,7 +215,7 @@ the two placement trials, not before them.
      - The eco stage after the final stage repairs clock pin slew, SRAM
        output load, slew, capacitance, fanout, setup and hold on extracted
        parasitics in both modes and routes the changed nets incrementally.
-     - runs/eco-1.rst; signoff-6
+     - runs/eco-1.rst; signoff-6, signoff-7
    * - 24
      - Registers that drive only SRAM pins were moved next to their data
        driver after repair, which left their long output wire unbuffered

@@ -59,4 +59,5 @@ cts-12 (signoff-5)        clock tree          0.329     0.00      0.100      n/a
 grt-10 (signoff-5)        global route        0.048     0.00      0.101      0         not run    1,073,958
 signoff-5                 detailed route      -0.152    -0.16     0.068      0         0          1,074,401
 signoff-6                 ECO route           0.120     0.00      0.071      0         0          1,075,070
+signoff-7                 ECO route           0.120     0.00      0.060      0         0          1,075,097
 ========================  ==================  ========  ========  =========  ========  =========  ==========

@@ -10,30 +10,26 @@ TDM bus on air_clk. The block is one flat level, `vyborg_crx`, in IHP SG13G2 at
 133 MHz, taken from Verilog to GDS with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Routed layout, run signoff-6](runs/signoff-6.png)
+![Routed layout, run signoff-7](runs/signoff-7.png)
 
-The picture is the routed layout of run signoff-6 (runs/signoff-6.rst): the
+The picture is the routed layout of run signoff-7 (runs/signoff-7.rst): the
 eight SRAMs in outline with the channel through the middle rows, the rate loop
 green, the Farrow blue, the crossbar purple, the output FIFO cyan and the
 register file pink.
 
-**The design is not signed off.** The RTL is frozen at commit c003436
-(doc/plan.rst, RTL freeze). The latest whole sign-off run, signoff-6
-(`make signoff` with the ECO stage, commit 4af8345, runs/signoff-6.rst),
-meets setup (+0.120 ns) and hold (+0.071 ns) in both modes at every corner,
-slew, clock pin slew, recovery and removal, the outline goal, DRC (the kit's
-main rules), LVS, antennas and IR drop, and every one of the project's own
-checks passes (clock skew, insertion delay and reset spread in both modes, the
-floorplan and scan chain check, the four-state reset check and the scan flush).
-It failed on one SRAM read data pin at 64.95 fF against its 64 fF limit, on the
-committed timing models, which differed from the fresh ones only in the order
-of rst_n's checks, and on three pending rows that nothing failed under any
-more. The ECO and the view scripts have since been changed for the first two
-(runs/signoff-6.rst); a run with them has not been recorded.
+**SIGNOFF PASS.** The latest whole sign-off run, signoff-7 (`make signoff`
+with `--record` at commit 96a712c, runs/signoff-7.rst), gives SIGNOFF PASS at
+`vyborg_crx` in both modes at every corner, and every one of the project's own
+checks passes: clock skew, insertion delay and reset spread in both modes, the
+floorplan and scan chain check, the four-state reset check and the scan flush.
+The RTL is frozen at commit c003436 (doc/plan.rst, RTL freeze). In that run
+the stages from synthesis to the routed layout before the ECO were kept from
+an earlier clone whose stage inputs are the same by content, so a rebuild from
+a clean checkout of this commit has not been run yet, nor has the release run.
 
 ## Targets and results
 
-Figures are from signoff-6 (`make signoff` with `--record`, figures in
+Figures are from signoff-7 (`make signoff` with `--record`, figures in
 runs/signoff.csv) unless the source says otherwise.
 
 | target | limit | measured | source |
@@ -49,13 +45,13 @@ runs/signoff.csv) unless the source says otherwise.
 | utilization at the floorplan | 53% at RTL freeze | 52.91% | floorplan check (CI of d61a379) |
 | region density before the tree | at most 60% | 53.1% (band A) | floorplan check (CI of d61a379) |
 | scan chains | ten, one tree each | ten, 152 to 882 flops, flush passes on the final netlist | floorplan check, own scan flush |
-| setup and hold, both modes, both corners | no negative slack | setup +0.120 ns, hold +0.071 ns | signoff slack |
-| clock skew, insertion delay, both modes | 0.6 ns, 2.7 ns per domain | skew at most 0.559 ns (core_clk); insertion at most 2.346 ns in func and 2.530 ns in shift (cfg_clk) | own check_clocks |
+| setup and hold, both modes, both corners | no negative slack | setup +0.120 ns, hold +0.060 ns | signoff slack |
+| clock skew, insertion delay, both modes | 0.6 ns, 2.7 ns per domain | skew at most 0.559 ns (core_clk); insertion at most 2.376 ns in func and 2.561 ns in shift (cfg_clk) | own check_clocks |
 | recovery and removal, reset arrival spread | met, 1.0 ns | recovery and removal met; spread at most 0.577 ns (core) | signoff slack, own check_clocks |
 | clock-pin slew | 150 ps at the typical corner | met | signoff clocks |
-| slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met; one SRAM read pin at 64.95 fF against 64 fF | signoff electrical |
+| slew, capacitance, fanout | Liberty and SDC limits | met (19 of 19 items) | signoff electrical |
 | detailed routing, antennas, DRC, LVS | no violation | 0 router violations, antennas pass, main DRC rules clean (extra rules not run), LVS passes | signoff routing, antenna, drc, lvs |
-| static IR drop | 2.5% per rail | 1.48 mV (0.12%) VDD, 1.89 mV (0.16%) VSS at 87.46 mW | signoff ir |
+| static IR drop | 2.5% per rail | 1.48 mV (0.12%) VDD, 1.89 mV (0.16%) VSS at 87.47 mW | signoff ir |
 | four-state reset check | no unknown control output after reset | passes | own xcheck on the final netlist |
 
 ## What is closed and what is open
@@ -73,15 +69,10 @@ project's own checks.
 
 Open:
 
-- One SRAM read data pin over its load limit in signoff-6 (64.95 fF against
-  64 fF). The ECO now buffers SRAM outputs from 90% of the limit; no recorded
-  run has it yet.
-- The committed timing models must equal a fresh build. The view script now
-  sorts each pin's timing groups; no recorded run has it yet.
 - Five mutants survive and need better tests: the output FIFO's write count
   and the crossbar's stage_valid without reset, scan_clk's input of the
   fhb_clk mux stuck at 1, and two link receiver enable_delay faults
-  (signoff-6, mutants).
+  (signoff-7, mutants).
 - The channel through the middle rows carries every net between the bands,
   and its vertical capacity limits them. In grt-9 the router sent a select net
   round the rows (runs/clock-mux-1.rst). Registering the selected write count
@@ -95,7 +86,8 @@ Open:
   stopped them (runs/signoff-3.rst).
 - The size is about 47,700 instances against the 32,000 of the requirements,
   at the smallest accepted interpolator order (doc/plan.rst, Sizing).
-- Release 1.0: no clean-checkout `make signoff` with `--release` has been run.
+- Release 1.0: no `make signoff` on a clean checkout and no `signoff run --release`
+  have been run.
 
 ## Layout of the repository
 
