@@ -26,7 +26,7 @@
     {"port": "fha_clk", "period_ns": 8.14, "target_ns": 8.14},
     {"port": "fhb_clk", "period_ns": 8.14, "target_ns": 8.14},
     {"port": "air_clk", "period_ns": 16.28, "target_ns": 16.28},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
@@ -35,7 +35,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1", "+test=restart +seed=2", "+test=restart +seed=7", "+test=track +seed=3", "+test=track +seed=8 +swap", "+test=reset +seed=4", "+test=regs +seed=5", "+test=review +seed=6"],
+    "plusargs": ["+test=workload +seed=1", "+test=restart +seed=2", "+test=restart +seed=7", "+test=track +seed=3", "+test=track +seed=8 +swap", "+test=reset +seed=4", "+test=regs +seed=5", "+test=review +seed=6", "+test=scan_clock +seed=9"],
     "timescale": "1ns/1fs"
   },
   "spec": "doc/plan.rst",

@@ -244,6 +244,10 @@ module vyborg_crx_tb;
     return aligned;
   endfunction
 
+  // core_hold stops core_clk and cfg_clk for good, both low
+  bit core_hold = 0;
+  bit core_stopped = 0;
+
   initial begin : core_and_cfg
     real period_ns;
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -255,6 +259,22 @@ module vyborg_crx_tb;
       cfg_clk = ~cfg_clk;
       #(core_half);
       core_clk = 0;
+      if (core_hold && !cfg_clk)
+        break;
+    end
+    core_stopped = 1;
+  end
+
+  localparam longint SCAN_HALF = 20 * NS;
+  bit scan_run = 0;
+
+  initial begin : scan_generator
+    wait (scan_run);
+    forever begin
+      #(SCAN_HALF);
+      scan_clk = 1;
+      #(SCAN_HALF);
+      scan_clk = 0;
     end
   end
 
@@ -422,6 +442,7 @@ module vyborg_crx_tb;
 
   // Whole-output compare, every core cycle, valid or not
   bit compare_on = 0;
+  longint compare_end = 0;
 
   function automatic void mismatch(string signal, string clock, logic [31:0] dut_value, logic [31:0] model_value);
     fail($sformatf("mismatch on %s (%s domain): dut 0x%08h, model 0x%08h", signal, clock, dut_value, model_value));
@@ -726,8 +747,12 @@ module vyborg_crx_tb;
   bit axi_busy = 0;
   bit background_done = 0;
 
+  // The register file runs on scan_clk in test mode
   task automatic cfg_step();
-    @(posedge cfg_clk);
+    if (test_mode)
+      @(posedge scan_clk);
+    else
+      @(posedge cfg_clk);
     #(NS);
   endtask
 
@@ -1932,6 +1957,42 @@ module vyborg_crx_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Test mode with scan_en low: every domain on scan_clk
+
+  task automatic test_scan_clock();
+    logic [31:0] data;
+
+    // Link and air clocks stopped, so their monitors declare them lost
+    for (int i = 0; i < 3; i++)
+      clock_hold[i] = 1;
+    wait (clock_stopped[0] && clock_stopped[1] && clock_stopped[2]);
+    #(US);
+    read_ok(A_STATUS, data);
+    check("lost_before_test_mode", data[10:8] == 3'b111,
+          $sformatf("STATUS 0x%08h with fha_clk, fhb_clk and air_clk stopped", data));
+
+    // The model has no test mode, so the compare ends here. Every functional
+    // clock is left low before test_mode rises, which keeps the muxes from
+    // making a short pulse.
+    compare_on = 0;
+    compare_end = $time;
+    core_hold = 1;
+    wait (core_stopped);
+    test_mode = 1;
+    scan_run = 1;
+
+    // A monitor is declared back only after 64 edges of its clock's domain
+    // counted in the core domain, so 100 scan_clk cycles clear every LOST
+    // bit only if all five domains run on scan_clk.
+    repeat (100) @(posedge scan_clk);
+    read_ok(A_ID, data);
+    check("test_mode_cfg", data == ID_VALUE, $sformatf("ID reads 0x%08h with scan_clk the only running clock", data));
+    read_ok(A_STATUS, data);
+    check("test_mode_domains", data[10:8] == 3'b000,
+          $sformatf("STATUS 0x%08h after 100 scan_clk cycles, FHA_LOST, FHB_LOST and AIR_LOST clear", data));
+  endtask
+
+  //--------------------------------------------------------------------------
 
   initial begin : watchdog
     string name;
@@ -1996,6 +2057,14 @@ module vyborg_crx_tb;
     end
   end
 
+  initial begin : scan_clock_test
+    wait (test_started);
+    if (test_name == "scan_clock") begin
+      test_scan_clock();
+      test_finished = 1;
+    end
+  end
+
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2037,7 +2106,7 @@ module vyborg_crx_tb;
     reset_pulses++;
     first_access_after_reset("power-on reset");
 
-    if (!(test_name inside {"workload", "restart", "track", "reset", "regs", "review"}))
+    if (!(test_name inside {"workload", "restart", "track", "reset", "regs", "review", "scan_clock"}))
       fail({"unknown test ", test_name});
     test_started = 1;
     wait (test_finished);
@@ -2046,7 +2115,7 @@ module vyborg_crx_tb;
       check("relock_latency", shift_max_samples <= 1.0,
             $sformatf("%0d route restarts, largest latency change %0.3f air samples", relock_count, shift_max_samples));
     $display("%s: %0d checks passed, %0d failed, outputs matched the model to %s",
-             test_name, checks_passed, checks_failed, ns_text($time));
+             test_name, checks_passed, checks_failed, ns_text(compare_on ? $time : compare_end));
     if (checks_failed != 0)
       $display("BENCH FAIL %0d checks failed", checks_failed);
     else
