@@ -1,8 +1,9 @@
 # Global routing layers and capacity
 
-# Clock nets take Metal4 and Metal5, whose resistance is a quarter of Metal2's
-# and Metal3's, because core_clk's insertion delay grew by 0.28 ns from the tree's
-# estimate to global route on the lower layers.
+# Clock nets take Metal4 and Metal5, which cross the SRAM rows where Metal1 to
+# Metal3 are blocked. The extraction gives every routing layer the same
+# resistance per um (runs/correlation-1.rst), so these layers do not lower the
+# clock's wire resistance.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 
 # Metal2 and Metal3 carry the cell pin access and the SRAM pins, so they are derated
