@@ -41,7 +41,7 @@ whole sample.
 
 Requirement 5 allows a route 20 us from the clock's return to relock, with
 its latency within one air sample of its value before the stop. The latency
-after a restart is again D samples plus the fixed pipeline. In signoff-7 the
+after a restart is again D samples plus the fixed pipeline. In release 1.0 the
 testbench's restart runs stopped each link clock three times and air_clk four
 times per seed, at random phases, and timed each relock to the route's first
 unmuted sample at the TDM port. A route on a returning link relocked about
@@ -77,7 +77,7 @@ The die is 2,340.48 x 1,300.32 um. Data enters on the west edge at the height
 of its link's band and leaves in the middle of the east edge. Everything else
 enters on the north edge. The pins are 0.2 x 0.72 um rectangles on Metal2 on
 the north edge and 0.72 x 0.2 um on Metal3 on the west and east edges. The
-positions below are those of signoff-7's layout, measured from the south-west
+positions below are those of release 1.0's layout, measured from the south-west
 corner. They follow the SRAM rows, so they move when the floorplan does.
 
 .. list-table::
@@ -86,7 +86,7 @@ corner. They follow the SRAM rows, so they move when the floorplan does.
    * - pins
      - edge
      - layer
-     - signoff-7 (um)
+     - release 1.0 (um)
      - placed
    * - fha_data, fha_sid, fha_valid, fha_strobe
      - west
@@ -149,7 +149,7 @@ same net, at 283 points for VDD and 248 for VSS (flow/power_sources.tcl
 writes them into the sign-off configuration). A different strap plan needs
 the analysis to be run again at its crossings.
 
-signoff-7's static analysis, at 87.47 mW (about 73 mA) from the testbench's
+Release 1.0's static analysis, at 87.47 mW (about 73 mA) from the testbench's
 workload run at the typical corner, gave these drops from the crossings to
 the cells:
 
@@ -157,7 +157,7 @@ the cells:
    :header-rows: 1
 
    * - rail
-     - worst drop (signoff-7)
+     - worst drop (release 1.0)
      - limit for both levels together
      - left for the chip's grid
    * - VDD
@@ -179,7 +179,7 @@ Clock insertion and skew
 ------------------------
 
 Every clock enters on the north edge and passes its domain's clock mux near
-the pins. Our clock check of signoff-7's final layout measured these delays
+the pins. Our clock check of release 1.0's final layout measured these delays
 from each clock port to the flop and SRAM clock pins of its tree, at the slow
 corner with the flow's extraction and the constraints' 5% late derate. In
 shift mode all trees hang from scan_clk, and the delay counts from that
@@ -220,7 +220,7 @@ port.
      - 1.943 to 1.964
 
 The targets are 0.6 ns of skew and 2.7 ns of insertion per domain, and every
-domain meets them in both modes in signoff-7. The port budgets in the
+domain meets them in both modes in release 1.0. The port budgets in the
 constraints count from each clock's mean arrival at the block's registers,
 which lies between the earliest and latest figures above, so the clocks of the
 deframer, the converter interface and the control fabric are balanced against
@@ -239,7 +239,7 @@ test mode that the constraints cover.
 
 Chain i runs from scan_in[i] to scan_out[i] inside one clock tree, so no
 lockup latch is needed. The flow stitches the chains by location after global
-placement. The lengths are signoff-7's, and our scan flush simulation shifted
+placement. The lengths are release 1.0's, and our scan flush simulation shifted
 through all ten on its final netlist.
 
 .. list-table::

@@ -60,4 +60,5 @@ grt-10 (signoff-5)        global route        0.048     0.00      0.101      0  
 signoff-5                 detailed route      -0.152    -0.16     0.068      0         0          1,074,401
 signoff-6                 ECO route           0.120     0.00      0.071      0         0          1,075,070
 signoff-7                 ECO route           0.120     0.00      0.060      0         0          1,075,097
+release-1.0               ECO route           0.120     0.00      0.060      0         0          1,075,097
 ========================  ==================  ========  ========  =========  ========  =========  ==========

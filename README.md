@@ -10,40 +10,40 @@ TDM bus on air_clk. The block is one flat level, `vyborg_crx`, in IHP SG13G2 at
 133 MHz, taken from Verilog to GDS with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Routed layout, run signoff-7](runs/signoff-7.png)
+![Routed layout, release 1.0](runs/release-1.0.png)
 
-The picture is the routed layout of run signoff-7 (runs/signoff-7.rst): the
+The picture is the final layout of release 1.0 (runs/release-1.0.rst): the
 eight SRAMs in outline with the channel through the middle rows, the rate loop
 green, the Farrow blue, the crossbar purple, the output FIFO cyan and the
 register file pink.
 
-**SIGNOFF PASS.** The latest whole sign-off run, signoff-7 (`make signoff`
-with `--record` at commit 96a712c, runs/signoff-7.rst), gives SIGNOFF PASS at
-`vyborg_crx` in both modes at every corner, and every one of the project's own
-checks passes: clock skew, insertion delay and reset spread in both modes, the
-floorplan and scan chain check, the four-state reset check and the scan flush.
-The RTL is frozen at commit c003436 (doc/plan.rst, RTL freeze). In that run
-the stages from synthesis to the routed layout before the ECO were kept from
-an earlier clone whose stage inputs are the same by content, so a rebuild from
-a clean checkout of this commit has not been run yet, nor has the release run.
+**Release 1.0 is commit 703a4cb, and it is signed off.** `make signoff`
+with `--record` on a clean checkout of that commit rebuilt every stage from
+synthesis to the ECO and the views and gave SIGNOFF PASS at `vyborg_crx` in
+both modes at every corner. Every one of the project's own checks passed:
+clock skew, insertion delay and reset spread in both modes, the floorplan and
+scan chain check, the four-state reset check and the scan flush. `signoff run
+--release` on the same build also gave SIGNOFF PASS. The RTL is frozen at
+commit c003436 (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
-Figures are from signoff-7 (`make signoff` with `--record`, figures in
-runs/signoff.csv) unless the source says otherwise.
+Figures are from release 1.0 (`make signoff` with `--record` on a clean
+checkout of 703a4cb, figures in runs/signoff.csv) unless the source says
+otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | route throughput (`bench_route_msps`) | at least 122.88 Msps | 122.88 | signoff bench, test=workload |
 | relock after a clock return (`bench_relock_us`) | at most 20 us | 17.16 | signoff bench, test=restart |
 | latency change across a stop (`bench_latency_shift_samples`) | at most 1.0 air sample | 0.11 | signoff bench, test=restart |
-| restart test on the netlists | passes | passes on the synthesized and the final netlist (gatesim, 16 of 16) | signoff gatesim |
-| mutants caught | 85% of 30, 70% of 20 | 90.0% (27 of 30), 90.0% (18 of 20); 5 survivors, listed below | signoff mutants |
-| line and branch coverage | 90% each | passes (100% and 99.6% in the CI of c867c70) | signoff coverage |
+| restart test on the netlists | passes | passes on the synthesized and the final netlist (gatesim, 18 of 18) | signoff gatesim |
+| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30), 90.0% (18 of 20); 4 survivors, listed below | signoff mutants |
+| line and branch coverage | 90% each | 100% of lines, 99.6% of branches (263 of 264) | signoff coverage |
 | size | about 32,000 instances | 47,697 cells at synthesis | signoff size |
 | outline (`die_area_um2`) | at most 3,043,373 um2, 1.8:1 east-west | 3,043,373 um2 (2,340.48 x 1,300.32 um, 1.800:1) | signoff goals, floorplan check |
-| utilization at the floorplan | 53% at RTL freeze | 52.91% | floorplan check (CI of d61a379) |
-| region density before the tree | at most 60% | 53.1% (band A) | floorplan check (CI of d61a379) |
+| utilization at the floorplan | 53% at RTL freeze | 52.91% | own floorplan check |
+| region density before the tree | at most 60% | 53.1% (band A) | own floorplan check |
 | scan chains | ten, one tree each | ten, 152 to 882 flops, flush passes on the final netlist | floorplan check, own scan flush |
 | setup and hold, both modes, both corners | no negative slack | setup +0.120 ns, hold +0.060 ns | signoff slack |
 | clock skew, insertion delay, both modes | 0.6 ns, 2.7 ns per domain | skew at most 0.559 ns (core_clk); insertion at most 2.376 ns in func and 2.561 ns in shift (cfg_clk) | own check_clocks |
@@ -69,10 +69,12 @@ project's own checks.
 
 Open:
 
-- Five mutants survive and need better tests: the output FIFO's write count
-  and the crossbar's stage_valid without reset, scan_clk's input of the
-  fhb_clk mux stuck at 1, and two link receiver enable_delay faults
-  (signoff-7, mutants).
+- Four mutants survive in the sign-off draw: the output FIFO's write count
+  and the crossbar's stage_valid without reset, and two faults of the link
+  receivers' enable delay for route 3 of each link. None of them can change
+  an output while the clocks and resets keep to the specification, so no run
+  is aimed at them (tb/README.rst gives the reason for each). The two
+  "never reset" survivors would show only if core_clk stopped during a reset.
 - The channel through the middle rows carries every net between the bands,
   and its vertical capacity limits them. In grt-9 the router sent a select net
   round the rows (runs/clock-mux-1.rst). Registering the selected write count
@@ -86,8 +88,11 @@ Open:
   stopped them (runs/signoff-3.rst).
 - The size is about 47,700 instances against the 32,000 of the requirements,
   at the smallest accepted interpolator order (doc/plan.rst, Sizing).
-- Release 1.0: no `make signoff` on a clean checkout and no `signoff run --release`
-  have been run.
+- The ECO stage's fanout repair can put a sg13g2_buf_1 in front of a long
+  routed net, and its retry after a detailed-route stop on a pin without
+  access (DRT-1231) has never run.
+- Scan capture is neither constrained nor simulated. The constraints cover
+  the functional and shift modes, and the scan flush covers shift.
 
 ## Layout of the repository
 
@@ -119,8 +124,8 @@ Verilator, Icarus Verilog and KLayout, with the IHP SG13G2 kit in
 
 It runs `signoff run signoff/vyborg_crx.toml --only lock,design,bench,mutants,coverage`,
 then synthesis, floorplan, scan stitching and global placement, the floorplan
-and scan chain check and `signoff run --early` on the placed database (20
-minutes on 3 threads for d61a379). Single stages are `make synth`,
+and scan chain check and `signoff run --early` on the placed database (19
+minutes on 3 threads for 703a4cb). Single stages are `make synth`,
 `make floorplan`, `make place`, `make check-floorplan`, `make early` and
 `make function`.
 
