@@ -103,7 +103,7 @@ Open:
 | tb/ | the top-level testbench (tb/README.rst lists its runs) |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | ORFS settings, the project's hooks and the ECO stage; flow/checks/ the floorplan, clock and view checks |
-| signoff/ | the sign-off configuration, its locked limits, the supply feed points and the pending misses |
+| signoff/ | the sign-off configuration, its locked limits, and the supply feed points |
 | views/ | the abstract LEF and the slow and fast Liberty models of the signed layout, written by `make views` |
 | tests/ | the scan flush and four-state reset simulations, and inputs that the checks were seen to fail on |
 | doc/ | specification, interface, integration notes, design review |
