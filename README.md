@@ -54,6 +54,27 @@ otherwise.
 | static IR drop | 2.5% per rail | 1.48 mV (0.12%) VDD, 1.89 mV (0.16%) VSS at 87.47 mW | signoff ir |
 | four-state reset check | no unknown control output after reset | passes | own xcheck on the final netlist |
 
+## Worst paths
+
+These are the worst path of each kind in release 1.0's sign-off timing, with
+the signoff command's extracted parasitics and 5% OCV.
+
+| check | mode, corner | slack (ns) | from | to |
+|---|---|---|---|---|
+| setup | func, slow | +0.120 | u_route_fifo_1/u_sram/u_macro/B_DOUT[17] | u_route_fifo_1/rd_data[17] |
+| hold | func, fast | +0.060 | axi_wdata[13] | u_regs/w_data_held[13] |
+| hold | shift, fast | +0.064 | axi_wdata[13] | u_regs/w_data_held[13] |
+| output hold | func, fast | +0.139 | u_air_tx/data_out[26] | tdm_data[26] |
+| recovery | func, slow | +3.911 | u_reset_ctrl/core_replica_0 | u_rate_loop/rd_addr[39] |
+| removal | func, fast | +0.191 | u_reset_ctrl/u_reset_sync_watch_air/stage2 | u_monitor_air/toggle |
+
+The setup path is an SRAM read. Clock to B_DOUT takes 5.57 ns of the 7.52 ns
+cycle at the slow corner, and the data then passes two sg13g2_buf_4 and
+352 fF of wire to a read register that the placer put about 640 um south
+and 180 um west of the pin, in band B beyond both middle SRAM rows. Most read
+registers stand away from their pins in this way (see the open list),
+although the specification places them beside the pins.
+
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the design review
@@ -80,6 +101,11 @@ Open:
   round the rows (runs/clock-mux-1.rst). Registering the selected write count
   in each band and a transport register before each SRAM's read port
   (doc/design_review.rst, row 18) is not done.
+- The read registers are not placed beside their SRAM pins, as the
+  specification's read timing assumes. In release 1.0, 203 of the 256 stand
+  over 100 um (Manhattan) from their B_DOUT pin, up to 1,080 um (route 2),
+  as flow/report_read_registers.tcl measures on the final database. The SRAM read is the worst setup path
+  (+0.120 ns), after the ECO buffered the SRAM outputs near their load limit.
 - The tree builder places some branch buffers across an SRAM row from their
   loads. The ECO repairs the clock pin slew that follows; the tree stage does
   not prevent it.
@@ -103,7 +129,7 @@ Open:
 | tb/ | the top-level testbench (tb/README.rst lists its runs) |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | ORFS settings, the project's hooks and the ECO stage; flow/checks/ the floorplan, clock and view checks |
-| signoff/ | the sign-off configuration, its locked limits, and the supply feed points |
+| signoff/ | the sign-off configuration, its locked limits and the supply feed points |
 | views/ | the abstract LEF and the slow and fast Liberty models of the signed layout, written by `make views` |
 | tests/ | the scan flush and four-state reset simulations, and inputs that the checks were seen to fail on |
 | doc/ | specification, interface, integration notes, design review |
