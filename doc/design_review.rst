@@ -248,3 +248,15 @@ the two placement trials, not before them.
      - Design and timing are repaired once more on the final global route.
        The channel's capacity stays the limit (row 18).
      - runs/clock-mux-1.rst (grt-9); grt-10
+   * - 28
+     - The read registers are not beside their SRAM pins. The global placer
+       pulls them toward the histories, which it puts in band B, and in
+       release 1.0 203 of the 256 stand over 100 um from their B_DOUT pin,
+       up to 1,080 um. The worst setup path is such an SRAM read, +0.120 ns
+       in sign-off after the ECO buffered the SRAM outputs.
+     - minor
+     - Not fixed. Fixing the registers under their pins before placement
+       raised the SRAM reads' worst slack after the tree from 0.376 to
+       0.984 ns, but global route then started 1.2 ns worse on the rate
+       loop's paths to route 7 and its repair did not converge.
+     - runs/read-registers-1.rst; flow/report_read_registers.tcl

@@ -710,7 +710,9 @@ The plan puts the rate loop, Farrow, crossbar and output FIFO in the east
 region, the register file in the north strip and the histories at the east
 ends of the bands. Without fences the placer puts the crossbar and output FIFO
 east, the rate loop in band A and the Farrow in band B, and every region stays
-under 60% (band A 56.8%, east 40.4% at ci-1). Fencing the plan's units east
+under 60% (band A 56.8%, east 40.4% at ci-1). It also puts both histories in
+band B and pulls most read registers away from their SRAM pins toward them
+(design review, row 28). Fencing the plan's units east
 gave 65.2% there and -4.15 ns (runs/place-regions.rst), which is design review
 finding 5's case. Its remedy, the crossbar's halves at the east ends of the
 bands, needs the crossbar split into two instances, and is not done.

@@ -10,55 +10,58 @@ clocks and after repair. A DRC count marked DRT is the detailed router's own
 count. Area is the standard cells' (the SRAMs add 770,133 um2). "not kept" marks a figure
 whose log the next trial in the same folder overwrote.
 
-========================  ==================  ========  ========  =========  ========  =========  ==========
-run                       stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC count  area (um2)
-========================  ==================  ========  ========  =========  ========  =========  ==========
-synth-1                   synthesis           n/a       n/a       n/a        n/a       not run    863,960
-synth-2 (place-regions)   synthesis           n/a       n/a       n/a        n/a       not run    709,999
-place-1 (place-regions)   global placement    -0.497    -10.58    -0.368     0.100     not run    862,885
-place-2 (place-regions)   global placement    -4.152    -397.29   -0.278     0.193     not run    923,286
-place-3 (place-regions)   global placement    -0.903    -33.80    -0.224     0.194     not run    894,463
-place-4 (place-regions)   global placement    -1.071    -49.29    -0.223     0.186     not run    884,685
-ci-1                      global placement    -0.332    -4.77     -0.367     0.099     not run    894,555
-ci-2                      global placement    -0.308    -1.89     -0.368     0.100     not run    897,633
-place-5                   global placement    0.123     0.00      -0.358     0.098     not run    856,816
-cts-1 (cts-1)             clock tree          -0.319    -0.41     0.097      n/a       not run    996,536
-cts-2 (cts-1)             clock tree          -0.271    -0.29     0.100      n/a       not run    990,925
-grt-1                     global route        -0.443    -17.53    0.084      0         not run    1,015,195
-place-6 (cts-4)           global placement    0.138     0.00      -0.355     0.100     not run    857,309
-cts-3                     clock tree          0.039     0.00      0.100      n/a       not run    950,399
-cts-4                     clock tree          0.109     0.00      0.098      n/a       not run    958,587
-grt-2                     global route        -1.867    -4.76     0.004      0         not run    987,366
-signoff-1                 detailed route      -4.758    -53.85    -0.158     0         0 (DRT)     987,370
-cts-5 (signoff-2)         clock tree          0.189     0.00      0.081      n/a       not run    980,504
-grt-3 (signoff-2)         global route        -0.609    -3.18     -0.029     0         not run    1,006,228
-signoff-2                 detailed route      -2.745    -12.26    -0.080     0         0 (DRT)     1,006,364
-place-7                   global placement    -4.796    -524.18   -0.355     not kept  not run    not kept
-place-8                   global placement    -0.347    -4.23     -0.351     not kept  not run    not kept
-place-9                   global placement    -0.486    -3.13     -0.350     not kept  not run    not kept
-cts-6 (signoff-3)         clock tree          0.206     0.00      0.100      n/a       not run    not kept
-grt-4 (signoff-3)         global route        -0.508    -1.41     0.100      0         not run    not kept
-signoff-3                 detailed route      -2.561    -29.64    0.050      0         0          1,122,320
-place-10 (channel-1)      global placement    0.306     0.00      -0.351     0.192     not run    827,307
-place-11 (channel-1)      global placement    -0.503    -2.89     -0.350     0.193     not run    836,841
-cts-7 (channel-1)         clock tree          0.305     0.00      0.099      n/a       not run    944,823
-cts-8 (channel-1)         clock tree          0.025     0.00      0.085      n/a       not run    955,886
-grt-5 (channel-1)         global route        -0.025    -0.09     0.144      0         not run    1,080,277
-grt-6 (channel-1)         stopped in repair   -1.650    -267.6    not kept   0         not run    not kept
-place-12 (clock-mux-1)    global placement    0.228     0.00      -0.356     0.193     not run    825,220
-cts-9 (clock-mux-1)       clock tree          0.237     0.00      0.100      n/a       not run    944,123
-grt-7 (clock-mux-1)       global route        -0.052    -0.05     0.100      0         not run    1,082,152
-place-13 (clock-mux-1)    global placement    0.022     0.00      -0.353     0.194     not run    823,730
-place-14 (clock-mux-1)    global placement    0.218     0.00      -0.352     0.195     not run    822,558
-cts-10 (clock-mux-1)      clock tree          0.328     0.00      0.100      n/a       not run    944,183
-cts-11 (clock-mux-1)      clock tree          0.230     0.00      0.100      n/a       not run    942,811
-grt-8 (clock-mux-1)       global route        0.040     0.00      0.109      0         not run    1,074,118
-grt-9 (clock-mux-1)       global route        -1.503    -5.61     -0.325     0         not run    1,073,345
-signoff-4                 detailed route      -0.048    -0.11     0.079      0         0          1,074,199
-cts-12 (signoff-5)        clock tree          0.329     0.00      0.100      n/a       not run    944,219
-grt-10 (signoff-5)        global route        0.048     0.00      0.101      0         not run    1,073,958
-signoff-5                 detailed route      -0.152    -0.16     0.068      0         0          1,074,401
-signoff-6                 ECO route           0.120     0.00      0.071      0         0          1,075,070
-signoff-7                 ECO route           0.120     0.00      0.060      0         0          1,075,097
-release-1.0               ECO route           0.120     0.00      0.060      0         0          1,075,097
-========================  ==================  ========  ========  =========  ========  =========  ==========
+===========================  ==================  ========  ========  =========  ========  =========  ==========
+run                          stage reached       WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC count  area (um2)
+===========================  ==================  ========  ========  =========  ========  =========  ==========
+synth-1                      synthesis           n/a       n/a       n/a        n/a       not run    863,960
+synth-2 (place-regions)      synthesis           n/a       n/a       n/a        n/a       not run    709,999
+place-1 (place-regions)      global placement    -0.497    -10.58    -0.368     0.100     not run    862,885
+place-2 (place-regions)      global placement    -4.152    -397.29   -0.278     0.193     not run    923,286
+place-3 (place-regions)      global placement    -0.903    -33.80    -0.224     0.194     not run    894,463
+place-4 (place-regions)      global placement    -1.071    -49.29    -0.223     0.186     not run    884,685
+ci-1                         global placement    -0.332    -4.77     -0.367     0.099     not run    894,555
+ci-2                         global placement    -0.308    -1.89     -0.368     0.100     not run    897,633
+place-5                      global placement    0.123     0.00      -0.358     0.098     not run    856,816
+cts-1 (cts-1)                clock tree          -0.319    -0.41     0.097      n/a       not run    996,536
+cts-2 (cts-1)                clock tree          -0.271    -0.29     0.100      n/a       not run    990,925
+grt-1                        global route        -0.443    -17.53    0.084      0         not run    1,015,195
+place-6 (cts-4)              global placement    0.138     0.00      -0.355     0.100     not run    857,309
+cts-3                        clock tree          0.039     0.00      0.100      n/a       not run    950,399
+cts-4                        clock tree          0.109     0.00      0.098      n/a       not run    958,587
+grt-2                        global route        -1.867    -4.76     0.004      0         not run    987,366
+signoff-1                    detailed route      -4.758    -53.85    -0.158     0         0 (DRT)     987,370
+cts-5 (signoff-2)            clock tree          0.189     0.00      0.081      n/a       not run    980,504
+grt-3 (signoff-2)            global route        -0.609    -3.18     -0.029     0         not run    1,006,228
+signoff-2                    detailed route      -2.745    -12.26    -0.080     0         0 (DRT)     1,006,364
+place-7                      global placement    -4.796    -524.18   -0.355     not kept  not run    not kept
+place-8                      global placement    -0.347    -4.23     -0.351     not kept  not run    not kept
+place-9                      global placement    -0.486    -3.13     -0.350     not kept  not run    not kept
+cts-6 (signoff-3)            clock tree          0.206     0.00      0.100      n/a       not run    not kept
+grt-4 (signoff-3)            global route        -0.508    -1.41     0.100      0         not run    not kept
+signoff-3                    detailed route      -2.561    -29.64    0.050      0         0          1,122,320
+place-10 (channel-1)         global placement    0.306     0.00      -0.351     0.192     not run    827,307
+place-11 (channel-1)         global placement    -0.503    -2.89     -0.350     0.193     not run    836,841
+cts-7 (channel-1)            clock tree          0.305     0.00      0.099      n/a       not run    944,823
+cts-8 (channel-1)            clock tree          0.025     0.00      0.085      n/a       not run    955,886
+grt-5 (channel-1)            global route        -0.025    -0.09     0.144      0         not run    1,080,277
+grt-6 (channel-1)            stopped in repair   -1.650    -267.6    not kept   0         not run    not kept
+place-12 (clock-mux-1)       global placement    0.228     0.00      -0.356     0.193     not run    825,220
+cts-9 (clock-mux-1)          clock tree          0.237     0.00      0.100      n/a       not run    944,123
+grt-7 (clock-mux-1)          global route        -0.052    -0.05     0.100      0         not run    1,082,152
+place-13 (clock-mux-1)       global placement    0.022     0.00      -0.353     0.194     not run    823,730
+place-14 (clock-mux-1)       global placement    0.218     0.00      -0.352     0.195     not run    822,558
+cts-10 (clock-mux-1)         clock tree          0.328     0.00      0.100      n/a       not run    944,183
+cts-11 (clock-mux-1)         clock tree          0.230     0.00      0.100      n/a       not run    942,811
+grt-8 (clock-mux-1)          global route        0.040     0.00      0.109      0         not run    1,074,118
+grt-9 (clock-mux-1)          global route        -1.503    -5.61     -0.325     0         not run    1,073,345
+signoff-4                    detailed route      -0.048    -0.11     0.079      0         0          1,074,199
+cts-12 (signoff-5)           clock tree          0.329     0.00      0.100      n/a       not run    944,219
+grt-10 (signoff-5)           global route        0.048     0.00      0.101      0         not run    1,073,958
+signoff-5                    detailed route      -0.152    -0.16     0.068      0         0          1,074,401
+signoff-6                    ECO route           0.120     0.00      0.071      0         0          1,075,070
+signoff-7                    ECO route           0.120     0.00      0.060      0         0          1,075,097
+release-1.0                  ECO route           0.120     0.00      0.060      0         0          1,075,097
+place-15 (read-registers-1)  global placement    -0.216    -0.61     -0.358     0.194     not run    826,777
+cts-13 (read-registers-1)    clock tree          0.273     0.00      0.099      n/a       not run    941,777
+grt-11 (read-registers-1)    stopped in repair   -0.454    -236.0    not kept   0         not run    not kept
+===========================  ==================  ========  ========  =========  ========  =========  ==========
