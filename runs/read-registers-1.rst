@@ -76,12 +76,37 @@ The hook does what it should for the SRAM reads. Their worst slack after the
 tree rises by 0.6 ns, and the transfer east from the registers keeps 2.6 ns.
 Global route, however, starts 1.2 ns worse than release 1.0 on the rate
 loop's paths to route 7 (g_route[7].rd and g_route[7].frac), with 3.5% more
-wire, and its repair did not converge, so we stopped it. The cause was not
-found in this trial. The fixed registers take the row along each pin edge,
-and the rate loop's nets to routes 4 to 7 cross band B through the channel
-between the middle rows. Whether the registers crowd that channel's mouth, or
-the changed placement simply moved the loop, needs the global route
-congestion map and the loop's placement, which were not read.
+wire, and its repair did not converge, so we stopped it. The mean cell
+positions on each 4_cts.odb (a short OpenROAD query, not committed) show why,
+in um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 1.0
+     - read-registers-1
+   * - u_rate_loop
+     - (540, 867), band A
+     - (446, 489), over the middle rows
+   * - u_history_a
+     - (829, 420), band B
+     - (1,061, 797), band A
+   * - u_history_b
+     - (828, 347)
+     - (1,126, 372)
+   * - u_farrow
+     - (1,338, 277)
+     - (1,687, 307)
+
+With its read registers held in band A, u_history_a moved there, as the plan
+wants, and pushed the rate loop out of band A. No cell can stand on an SRAM, so a mean
+over rows A-mid and B-mid means that the loop is split between the bands,
+whose only crossing there is the 80 um channel, and its own one-cycle paths
+then cross the wall. A next trial must keep the loop together
+on one side of the rows (a region for global placement, as in place-11, or
+the loop's route 4 to 7 state moved into band B) while the registers stay
+under their pins.
 
 Not adopted. Release 1.0 keeps the placer's positions, and the README lists
 the read registers' distance as open.
