@@ -257,6 +257,8 @@ the two placement trials, not before them.
      - minor
      - Not fixed. Fixing the registers under their pins before placement
        raised the SRAM reads' worst slack after the tree from 0.376 to
-       0.984 ns, but global route then started 1.2 ns worse on the rate
-       loop's paths to route 7 and its repair did not converge.
+       0.984 ns, but the history of band A then moved into band A and pushed
+       the rate loop across the middle rows, global route started 1.2 ns
+       worse on the loop's paths to route 7, and its repair did not converge.
+       The loop must be held on one side of the rows first.
      - runs/read-registers-1.rst; flow/report_read_registers.tcl

@@ -107,8 +107,9 @@ Open:
   as flow/report_read_registers.tcl measures on the final database. The SRAM read is the worst setup path
   (+0.120 ns), after the ECO buffered the SRAM outputs near their load limit.
   Fixing the registers under their pins before placement (runs/read-registers-1.rst)
-  gave the reads 0.6 ns more slack after the tree, but global route then
-  missed by 0.45 ns on the rate loop's paths to route 7, so it is not adopted.
+  gave the reads 0.6 ns more slack after the tree, but it pushed the rate
+  loop across the middle rows and global route then missed by 0.45 ns on the
+  loop's paths to route 7, so it is not adopted.
 - The tree builder places some branch buffers across an SRAM row from their
   loads. The ECO repairs the clock pin slew that follows; the tree stage does
   not prevent it.
