@@ -24,7 +24,8 @@ both modes at every corner. Every one of the project's own checks passed:
 clock skew, insertion delay and reset spread in both modes, the floorplan and
 scan chain check, the four-state reset check and the scan flush. `signoff run
 --release` on the same build also gave SIGNOFF PASS. The RTL is frozen at
-commit c003436 (doc/plan.rst, RTL freeze).
+commit c003436 (doc/plan.rst, RTL freeze). The commits after 703a4cb change
+only documents, run records and a report script that no make target runs.
 
 ## Targets and results
 
@@ -104,10 +105,10 @@ Open:
 - The read registers are not placed beside their SRAM pins, as the
   specification's read timing assumes. In release 1.0, 203 of the 256 stand
   over 100 um (Manhattan) from their B_DOUT pin, up to 1,080 um (route 2),
-  as flow/report_read_registers.tcl measures on the final database. The SRAM read is the worst setup path
-  (+0.120 ns), after the ECO buffered the SRAM outputs near their load limit.
-  Fixing the registers under their pins before placement (runs/read-registers-1.rst)
-  gave the reads 0.6 ns more slack after the tree, but it pushed the rate
+  as flow/report_read_registers.tcl measures on the final database. The SRAM
+  read is the worst setup path (+0.120 ns), after the ECO buffered the SRAM
+  outputs near their load limit. Fixing the registers under their pins
+  before placement (runs/read-registers-1.rst) gave the reads 0.6 ns more slack after the tree, but it pushed the rate
   loop across the middle rows and global route then missed by 0.45 ns on the
   loop's paths to route 7, so it is not adopted.
 - The tree builder places some branch buffers across an SRAM row from their
@@ -121,8 +122,10 @@ Open:
 - The ECO stage's fanout repair can put a sg13g2_buf_1 in front of a long
   routed net, and its retry after a detailed-route stop on a pin without
   access (DRT-1231) has never run.
-- Scan capture is neither constrained nor simulated. The constraints cover
-  the functional and shift modes, and the scan flush covers shift.
+- Scan capture is not constrained. The constraints cover the functional and
+  shift modes, and the scan flush covers shift. The bench's test=scan_clock
+  runs every domain on scan_clk with scan_en low, but checks only the
+  register file and the clock monitors.
 
 ## Layout of the repository
 
