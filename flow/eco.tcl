@@ -34,15 +34,15 @@ puts "ECO round $mode, before any change"
 puts "[figures_header]\n[figures before $mode]"
 step_done load
 
-# The shift round repairs hold alone, and only where it misses
-if {$mode eq "shift"} {
+# The shift and capture rounds repair hold alone, and only where it misses
+if {$mode in {shift capture}} {
     set hold [tcl::mathfunc::min {*}[lmap corner {slow fast} {
         sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]
     }]]
     if {$hold >= 0.0} {
-        puts [format "Shift hold met (%.3f ns), layout unchanged" $hold]
+        puts [format "%s hold met (%.3f ns), layout unchanged" [string totitle $mode] $hold]
         set out [open $report a]
-        puts $out [format "round shift: hold met at %.3f ns, no change" $hold]
+        puts $out [format "round %s: hold met at %.3f ns, no change" $mode $hold]
         close $out
         exit
     }

@@ -27,7 +27,7 @@ proc limit_violations {corner} {
 }
 
 proc figures_header {} {
-    return [format "%-14s %-6s %-5s %9s %9s %6s %9s %9s %6s %6s %6s %6s" \
+    return [format "%-14s %-7s %-5s %9s %9s %6s %9s %9s %6s %6s %6s %6s" \
         step mode corner setup tns fail hold tns fail slew cap fanout]
 }
 
@@ -41,7 +41,7 @@ proc figures {step mode} {
         set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
         set hold_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]
         set limits [limit_violations $corner]
-        lappend lines [format "%-14s %-6s %-5s %9.3f %9.3f %6d %9.3f %9.3f %6d %6d %6d %6d" \
+        lappend lines [format "%-14s %-7s %-5s %9.3f %9.3f %6d %9.3f %9.3f %6d %6d %6d %6d" \
             $step $mode $corner $setup $setup_tns [failing_endpoints $corner max] \
             $hold $hold_tns [failing_endpoints $corner min] \
             [dict get $limits slew] [dict get $limits capacitance] [dict get $limits fanout]]

@@ -39,9 +39,11 @@ modes = ["func"]
 period_ns = 16.28
 uncertainty_ns = [0.05, 0.4884]
 
+# scan_clk clocks every domain in test mode, for shift and for the stuck-at
+# capture cycle between shifts
 [[timing.clock]]
 name = ["scan_clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
@@ -70,10 +72,11 @@ modes = ["func"]
 input_ns = [0.0, 8.3]
 output_ns = [0.0, 8.3]
 
-# Scan shift at 25 MHz: the tester's 16 ns each way of 40 ns, on every port
+# Scan shift and capture at 25 MHz: the tester's 16 ns each way of 40 ns, on
+# every port
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 

@@ -21,6 +21,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # Scan
 # Scan flops, their enables and the chain wiring are added by the flow after
 # synthesis, so the synthesized netlist has none of them.

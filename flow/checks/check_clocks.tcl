@@ -3,7 +3,7 @@
 # openroad -exit flow/checks/check_clocks.tcl with the environment:
 #   CHECK_ODB   database after the tree (or the final one)
 #   CHECK_SDC   the mode's constraints
-#   CHECK_MODE  func or shift, for the report
+#   CHECK_MODE  func, shift or capture, for the report
 #   CHECK_SPEF  optional extracted parasitics; without it they are estimated
 #                from placement or global route
 
@@ -59,36 +59,11 @@ foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_C
 }
 if {[llength $sinks] == 0} { error "no clock sinks found" }
 
-# The domain of a sink is the clock mux that its tree hangs from, found by
-# walking back through buffers, inverters and clock gates. In shift mode every
-# mux passes scan_clk, so this splits scan_clk's tree by domain.
-set block [ord::get_db_block]
-proc sink_domain {pin} {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
-    for {set step 0} {$step < 200} {incr step} {
-        if {$iterm eq "NULL"} { return "" }
-        set net [$iterm getNet]
-        if {$net eq "NULL"} { return "" }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} { set driver $candidate }
-        }
-        if {$driver eq ""} { return "" }
-        set inst [$driver getInst]
-        if {[regexp {u_clock_mux_(\w+)/} [$inst getName] -> domain]} { return $domain }
-        set next "NULL"
-        foreach input [$inst getITerms] {
-            if {[$input isInputSignal] && [lsearch {A CLK} [[$input getMTerm] getName]] >= 0} {
-                set next $input
-            }
-        }
-        set iterm $next
-    }
-    return ""
-}
+# Domain of each sink
+source flow/checks/clock_domain.tcl
 
 set groups {}
+set domain_arrivals {}
 foreach pin $sinks {
     set domain [sink_domain $pin]
     if {$domain eq ""} { set domain unknown }
@@ -123,6 +98,24 @@ dict for {domain pins} $groups {
             $earliest $latest $skew_limit [expr {$unclocked ? ", $unclocked sinks without arrival" : ""}]]
     result "insertion/$clock_name" [expr {$latest <= $insertion_limit}] \
         [format "%.3f ns, limit %.1f" $latest $insertion_limit]
+    set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+    lappend domain_arrivals [list $clock_name $earliest $mean $latest]
+}
+
+# Arrivals from scan_clk by domain
+# In the test modes one pulse reaches every domain, so the paths between domains
+# see the difference between the trees. It is printed for the record; the skew
+# and insertion limits stay per domain.
+set info {}
+if {$::env(CHECK_MODE) ne "func" && [llength $domain_arrivals] > 1} {
+    lappend info [format "%-4s %-8s %9s %9s %9s" "" domain earliest mean latest]
+    foreach row $domain_arrivals {
+        lappend info [format "%-4s %-8s %9.3f %9.3f %9.3f" INFO {*}$row]
+    }
+    set earliest_all [tcl::mathfunc::min {*}[lmap row $domain_arrivals {lindex $row 1}]]
+    set latest_all [tcl::mathfunc::max {*}[lmap row $domain_arrivals {lindex $row 3}]]
+    lappend info [format "INFO between domains: %.3f to %.3f ns, %.3f ns apart" \
+        $earliest_all $latest_all [expr {$latest_all - $earliest_all}]]
 }
 
 # Reset release at every asynchronously reset flop, by the flop's clock.
@@ -155,6 +148,7 @@ foreach clock [all_clocks] {
 
 puts "check_clocks: mode $::env(CHECK_MODE), [file tail $::env(CHECK_ODB)]"
 foreach line $lines { puts $line }
+foreach line $info { puts $line }
 if {$failures > 0} {
     puts "check_clocks: $failures failed"
     exit 1
