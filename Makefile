@@ -23,10 +23,10 @@ xcheck:
 # Clock skew, insertion delay and reset release spread per domain
 CHECK_CLOCKS_ODB ?= build/flow-route/results/ihp-sg13g2/vyborg_crx/base/4_cts.odb
 .PHONY: check-clocks
-# Both modes run, and the target fails at the end if either failed.
+# Every mode runs, and the target fails at the end if any failed.
 check-clocks:
 	@status=0; \
-	for mode in func shift; do \
+	for mode in func shift capture; do \
 		$(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) CHECK_ODB=$(CHECK_CLOCKS_ODB) CHECK_SDC=constraints/$$mode.sdc \
 			CHECK_MODE=$$mode openroad -exit -threads $(NUM_CORES) flow/checks/check_clocks.tcl || status=1; \
 	done; \
@@ -45,6 +45,8 @@ FINAL_STAGE = $(if $(filter eco,$(FINAL_VARIANT)),eco,final)
 FINAL = build/flow-route/results/ihp-sg13g2/vyborg_crx/$(FINAL_VARIANT)
 FINAL_REPORTS = build/flow-route/reports/ihp-sg13g2/vyborg_crx/$(FINAL_VARIANT)
 OWN_CHECKS = build/own-checks
+ROUTE_RESULTS = $(ROUTE_WORK)/results/ihp-sg13g2/vyborg_crx/base
+ROUTE_REPORTS = $(ROUTE_WORK)/reports/ihp-sg13g2/vyborg_crx/base
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
@@ -63,16 +65,21 @@ power-sources: $(FINAL_STAGE)
 	POWER_ODB=$(FINAL)/6_final.odb POWER_TOML=signoff/vyborg_crx.power.toml \
 		openroad -exit -threads 1 flow/power_sources.tcl
 
-# The project's own checks on the final layout and netlist
+# The project's own checks on the final layout and netlist. The scan capture
+# simulation also runs on the stitched placement, before the tree.
 own-checks:
 	@mkdir -p $(OWN_CHECKS)
-	@for check in floorplan clocks xcheck scan; do \
+	@for check in floorplan clocks xcheck scan capture-place capture-final; do \
 		case $$check in \
 		floorplan) $(MAKE) --no-print-directory check-floorplan FLOW_WORK=build/flow-route ;; \
 		clocks) $(MAKE) --no-print-directory check-clocks CHECK_CLOCKS_ODB=$(FINAL)/6_final.odb \
 			CHECK_SPEF=$(FINAL)/6_final.spef ;; \
 		xcheck) bash tests/xcheck/run.sh $(FINAL)/6_final.v build/xcheck-final ;; \
 		scan) tests/scan/run_flush.sh $(FINAL)/6_final.odb $(FINAL_REPORTS)/scan_chains.rpt build/scan-final ;; \
+		capture-place) tests/capture/run_capture.sh $(ROUTE_RESULTS)/3_3_place_gp.odb \
+			$(ROUTE_REPORTS)/scan_chains.rpt build/capture-place ;; \
+		capture-final) tests/capture/run_capture.sh $(FINAL)/6_final.odb $(FINAL_REPORTS)/scan_chains.rpt \
+			build/capture-final ;; \
 		esac > $(OWN_CHECKS)/$$check.log 2>&1; \
 		result=$$?; \
 		if [ $$result -eq 0 ]; then echo "PASS $$check"; else echo "FAIL $$check (log $(OWN_CHECKS)/$$check.log)"; fi; \
@@ -111,8 +118,10 @@ views: $(if $(filter $(FINAL),$(VIEWS_RESULTS)),$(FINAL_STAGE))
 	$(call views_step,yosys_fast,yosys -p "read_liberty -lib $(VIEWS)/vyborg_crx_fast.lib")
 	$(call views_step,sdc_func,VIEWS_MODE=func $(VIEWS_ENV) openroad -exit -threads $(NUM_CORES) flow/boundary_sdc.tcl)
 	$(call views_step,sdc_shift,VIEWS_MODE=shift $(VIEWS_ENV) openroad -exit -threads $(NUM_CORES) flow/boundary_sdc.tcl)
+	$(call views_step,sdc_capture,VIEWS_MODE=capture $(VIEWS_ENV) openroad -exit -threads $(NUM_CORES) flow/boundary_sdc.tcl)
 	$(call views_step,check_sdc_func,VIEWS_MODE=func $(VIEWS_ENV) sta -no_init -exit flow/checks/check_boundary.tcl)
 	$(call views_step,check_sdc_shift,VIEWS_MODE=shift $(VIEWS_ENV) sta -no_init -exit flow/checks/check_boundary.tcl)
+	$(call views_step,check_sdc_capture,VIEWS_MODE=capture $(VIEWS_ENV) sta -no_init -exit flow/checks/check_boundary.tcl)
 	@grep -h "^abstract:\|^slow\|^fast\|^models:" $(VIEWS)/work/check_abstract.log $(VIEWS)/work/check_models.log
 	@grep -h "^Imported" $(VIEWS)/work/yosys_*.log
 	@grep -h "boundary" $(VIEWS)/work/sdc_*.log $(VIEWS)/work/check_sdc_*.log
