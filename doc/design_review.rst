@@ -11,7 +11,8 @@ Rows 17 to 25 come from the whole layout runs after RTL freeze. The floorplan
 change of rows 17 to 21 (the channel through the middle rows, and the
 placement region that it was compared with) was reviewed from the
 requirements and the changed plan alone. That review ran at the same time as
-the two placement trials, not before them.
+the two placement trials, not before them. Row 29 is the scan capture mode,
+which was added after release 1.0 without a change to the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +263,18 @@ the two placement trials, not before them.
        worse on the loop's paths to route 7, and its repair did not converge.
        The loop must be held on one side of the rows first.
      - runs/read-registers-1.rst; flow/report_read_registers.tcl
+   * - 29
+     - Release 1.0 had no capture mode. In the capture pulse between two
+       shifts every domain runs on scan_clk, so a crossing that launches on
+       one tree and captures on another is a path of one clock whose hold
+       depends on both trees, which reach their sinks from 1.822 ns (fhb_clk)
+       to 2.561 ns (cfg_clk), 0.739 ns apart. No mode named such a path.
+     - serious
+     - constraints/capture.sdc adds the capture mode to sign-off at both
+       corners, and the ECO repairs capture hold in a round of its own where
+       it misses. On release 1.0's layout no pair of domains missed (worst
+       crossing +0.171 ns, air to core, fast), so no balance was added. The
+       shift mode had already timed these paths, because the scan flop's D
+       checks carry no condition on scan_en.
+     - capture mode in sign-off; runs/capture-hold-1.rst; scan capture
+       simulation (tests/capture)

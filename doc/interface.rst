@@ -45,7 +45,7 @@ Ports
      - 1
      - 
      - north
-     - scan shift clock, 25 MHz
+     - scan shift and capture clock, 25 MHz
    * - rst_n
      - in
      - 1
@@ -63,7 +63,7 @@ Ports
      - 1
      - scan_clk
      - north
-     - shift enable, opens every clock gate
+     - high to shift, opening every clock gate; low for the capture pulse
    * - scan_in, scan_out
      - in, out
      - 10
@@ -173,6 +173,42 @@ Responses are OKAY (00), or SLVERR (10) for an address that is not in the map
 below. A write to an unmapped address changes nothing, and a read of one
 returns zero. Address bits 1:0 are ignored, and a write to a read-only
 register is ignored with OKAY.
+
+Test modes
+----------
+
+The block has three modes, set by test_mode and scan_en, which the tester
+holds for the whole of each step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clocks
+     - what happens
+   * - func
+     - 0
+     - 0
+     - each domain on its own clock port
+     - normal operation; scan_in is held static
+   * - shift
+     - 1
+     - 1
+     - every domain on scan_clk
+     - each chain shifts one bit per scan_clk edge, from scan_in[i] to scan_out[i]
+   * - capture
+     - 1
+     - 0
+     - every domain on scan_clk
+     - one scan_clk edge loads every flop from its functional logic
+
+In both test modes every domain reset is held off, the functional clock
+ports are ignored, and the SRAMs run on the scan_clk trees of their write and
+read domains. Neither their contents nor their output registers are in a
+chain, so a read register captures the SRAM's last read, which the chains
+cannot set.
 
 Register map
 ------------

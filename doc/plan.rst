@@ -579,6 +579,17 @@ each in cfg_clk, fha_clk, fhb_clk and air_clk. No chain ends on a
 synchronizer's first stage. The scan ports are declared in the RTL, and
 scan_out is tied low until the chains are stitched after synthesis.
 
+Between two shifts the tester gives one capture pulse. In capture mode
+test_mode stays 1 and scan_en is 0, so every flop takes its functional D input
+and every clock gate follows its functional enable, while the resets stay held
+off. All five trees hang from scan_clk, so every functional path is a path of
+one 40 ns clock, the crossings between domains included, and its hold depends
+on the difference between two trees. constraints/capture.sdc times all of
+them with the shift mode's margins and tester budget and sets no exception.
+Recovery and removal remain only on the reset synchronizers and the core reset
+replicas, which take rst_n and each other's outputs. The reset pins of every
+other flop are held constant by test_mode, so they have no check in this mode.
+
 The clock gates sit on each route's loop state and history, which load once
 per round, and on the register file.
 
