@@ -44,9 +44,14 @@ foreach corner {slow fast} {
     foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
             -endpoint_path_count 1 -slack_max 1000.0] {
         set start [get_property $path_end startpoint]
-        set clock_pin [get_property $path_end endpoint_clock_pin]
+        set end [get_property $path_end endpoint]
         set launch [pin_domain $start]
-        set capture [expr {$clock_pin eq "" || $clock_pin eq "NULL" ? "port" : [pin_domain $clock_pin]}]
+        # An output's budget refers to a register's clock pin, which is not its domain
+        if {[get_property $end is_port]} {
+            set capture port
+        } else {
+            set capture [pin_domain [get_property $path_end endpoint_clock_pin]]
+        }
         if {$launch eq "unknown" || $capture eq "unknown"} { incr unknown }
         set slack [get_property $path_end slack]
         set key "$launch $capture"
