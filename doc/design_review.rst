@@ -273,7 +273,8 @@ which was added after release 1.0 without a change to the RTL.
      - constraints/capture.sdc adds the capture mode to sign-off at both
        corners, and the ECO repairs capture hold in a round of its own where
        it misses. On release 1.0's layout no pair of domains missed (worst
-       crossing +0.171 ns, air to core, fast), so no balance was added. The
+       crossing +0.208 ns, fha_clk to core_clk, fast), so no balance was
+       added. The
        shift mode had already timed these paths, because the scan flop's D
        checks carry no condition on scan_en.
      - capture mode in sign-off; runs/capture-hold-1.rst; scan capture

@@ -56,7 +56,12 @@ Hold by pair of domains, fast corner
      - 0.269
    * - air
      - core
-     - 39
+     - 2
+     - 0.225
+     - 0.227
+   * - air
+     - port
+     - 37
      - 0.169
      - 0.171
    * - cfg
@@ -66,7 +71,7 @@ Hold by pair of domains, fast corner
      - 0.116
    * - cfg
      - core
-     - 118
+     - 83
      - 0.252
      - 0.251
    * - cfg
@@ -79,6 +84,11 @@ Hold by pair of domains, fast corner
      - 12 / 9
      - 0.173
      - 0.223
+   * - cfg
+     - port
+     - 35
+     - 0.451
+     - 0.454
    * - core
      - air
      - 25
@@ -91,12 +101,17 @@ Hold by pair of domains, fast corner
      - 0.319
    * - core
      - core
-     - 10,520
+     - 10,514
      - 0.068
      - 0.071
+   * - core
+     - port
+     - 6
+     - 0.233
+     - 0.235
    * - fha
      - core
-     - 38
+     - 37
      - 0.208
      - 0.208
    * - fha
@@ -104,9 +119,14 @@ Hold by pair of domains, fast corner
      - 529
      - 0.221
      - 0.220
+   * - fha
+     - port
+     - 1
+     - 0.950
+     - 0.946
    * - fhb
      - core
-     - 38
+     - 37
      - 0.267
      - 0.270
    * - fhb
@@ -114,26 +134,53 @@ Hold by pair of domains, fast corner
      - 521 / 524
      - 0.172
      - 0.173
+   * - fhb
+     - port
+     - 1
+     - 0.536
+     - 0.541
    * - port
-     - air, core, fha, fhb
-     - 99
-     - 0.276
-     - 0.274
+     - air
+     - 5
+     - 0.290
+     - 0.287
    * - port
      - cfg
      - 180 / 221
      - 0.184
      - 0.064
+   * - port
+     - core
+     - 12
+     - 0.276
+     - 0.274
+   * - port
+     - fha
+     - 41
+     - 0.354
+     - 0.359
+   * - port
+     - fhb
+     - 41
+     - 0.347
+     - 0.342
 
 An endpoint is counted under the pair of its worst path, so a few endpoints
 with inputs from two domains move between pairs from one layout to the other.
+An output port counts as the end of its path ("port"). The first version of
+the report (commit 91c0010) took the domain of the register that the output's
+budget refers to, and so showed the scan_out[9] path from air_clk (+0.171 ns)
+as a crossing into core_clk. The table is from the corrected script
+(48a7b97).
+
 No endpoint fails at either corner. At the slow corner the worst of every pair
-is between 0.404 ns (port to cfg) and 1.097 ns (core to air). The worst
-capture path of release 1.0 is axi_wdata[13] into the register file's write
-data register (+0.064 ns, fast), an input budgeted from the mean arrival with
-0 ns hold, and the worst register path is a rate loop fraction bit within
-core_clk (+0.071 ns). The worst crossing is air to core at +0.171 ns, into the
-first stage of a synchronizer.
+is between 0.404 ns (port to cfg) and 2.472 ns. The worst capture path of
+release 1.0 is axi_wdata[13] into the register file's write data register
+(+0.064 ns, fast), an input budgeted from the mean arrival with 0 ns hold,
+and the worst register path is a rate loop fraction bit within core_clk
+(+0.071 ns). The worst crossing is fha_clk to core_clk at +0.208 ns, from
+u_fh_rx_a/wr_gray[19] into the first stage of route 2's write pointer
+synchronizer. Before the ECO it was cfg_clk to fhb_clk at +0.173 ns.
 
 Why release 1.0 already met it
 ------------------------------
@@ -151,7 +198,7 @@ have dropped them. The capture mode now times them on purpose.
 Decision
 --------
 
-No pair misses, and the worst crossing keeps 0.17 ns at the fast corner, so
+No pair misses, and the worst crossing keeps 0.21 ns at the fast corner, so
 the trees' difference is not the cause of any miss and no balance cell was
 added. The ECO gets a capture round after the shift round that repairs hold
 in capture mode only where it misses, with the same 0.05 ns margin, and
