@@ -41,7 +41,7 @@ whole sample.
 
 Requirement 5 allows a route 20 us from the clock's return to relock, with
 its latency within one air sample of its value before the stop. The latency
-after a restart is again D samples plus the fixed pipeline. In release 1.0 the
+after a restart is again D samples plus the fixed pipeline. In release 1.1 the
 testbench's restart runs stopped each link clock three times and air_clk four
 times per seed, at random phases, and timed each relock to the route's first
 unmuted sample at the TDM port. A route on a returning link relocked about
@@ -77,7 +77,7 @@ The die is 2,340.48 x 1,300.32 um. Data enters on the west edge at the height
 of its link's band and leaves in the middle of the east edge. Everything else
 enters on the north edge. The pins are 0.2 x 0.72 um rectangles on Metal2 on
 the north edge and 0.72 x 0.2 um on Metal3 on the west and east edges. The
-positions below are those of release 1.0's layout, measured from the south-west
+positions below are those of release 1.1's layout, measured from the south-west
 corner. They follow the SRAM rows, so they move when the floorplan does.
 
 .. list-table::
@@ -86,7 +86,7 @@ corner. They follow the SRAM rows, so they move when the floorplan does.
    * - pins
      - edge
      - layer
-     - release 1.0 (um)
+     - release 1.1 (um)
      - placed
    * - fha_data, fha_sid, fha_valid, fha_strobe
      - west
@@ -157,7 +157,7 @@ the cells:
    :header-rows: 1
 
    * - rail
-     - worst drop (release 1.0)
+     - worst drop (release 1.1)
      - limit for both levels together
      - left for the chip's grid
    * - VDD
@@ -179,11 +179,11 @@ Clock insertion and skew
 ------------------------
 
 Every clock enters on the north edge and passes its domain's clock mux near
-the pins. Our clock check of release 1.0's final layout measured these delays
+the pins. Our clock check of release 1.1's final layout measured these delays
 from each clock port to the flop and SRAM clock pins of its tree, at the slow
 corner with the flow's extraction and the constraints' 5% late derate. In
-shift mode all trees hang from scan_clk, and the delay counts from that
-port.
+shift and capture mode all trees hang from scan_clk, and the delay counts
+from that port.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +192,7 @@ port.
      - sinks
      - func, earliest to latest (ns)
      - func skew (ns)
-     - shift, earliest to latest (ns)
+     - shift and capture, earliest to latest (ns)
    * - core_clk
      - 5,296
      - 1.643 to 2.201
@@ -220,7 +220,7 @@ port.
      - 1.943 to 1.964
 
 The targets are 0.6 ns of skew and 2.7 ns of insertion per domain, and every
-domain meets them in both modes in release 1.0. The port budgets in the
+domain meets them in all three modes in release 1.1. The port budgets in the
 constraints count from each clock's mean arrival at the block's registers,
 which lies between the earliest and latest figures above, so the clocks of the
 deframer, the converter interface and the control fabric are balanced against
@@ -234,13 +234,14 @@ Scan
 For scan shift the chip holds test_mode and scan_en high and clocks scan_clk
 at up to 25 MHz. Each domain then runs on scan_clk through its clock mux,
 the clock gates are open and the domain resets are held off. The tester's
-budget is 16 ns of the 40 ns period each way on all ports. Shift is the only
-test mode that the constraints cover.
+budget is 16 ns of the 40 ns period each way on all ports, in shift and in
+capture.
 
 Chain i runs from scan_in[i] to scan_out[i] inside one clock tree, so no
 lockup latch is needed. The flow stitches the chains by location after global
-placement. The lengths are release 1.0's, and our scan flush simulation shifted
-through all ten on its final netlist.
+placement. The lengths are release 1.1's. Our scan flush simulation shifted
+through all ten on its final netlist, and our scan capture simulation loaded,
+captured and unloaded them on the same netlist.
 
 .. list-table::
    :header-rows: 1
@@ -289,6 +290,58 @@ through all ten on its final netlist.
      - air_clk
      - 152
      - 5,808
+
+A stuck-at pattern is loaded, captured and unloaded as follows:
+
+1. Hold test_mode high, and rst_n high with every functional clock port
+   static. The functional clocks are ignored while test_mode is high.
+2. With scan_en high, shift every chain for the length of the longest one.
+3. Set scan_en low, like every input within 16 ns after a rising edge of
+   scan_clk, and give exactly one scan_clk pulse. Every flop of all five domains takes its functional input
+   at that one edge, since all trees hang from scan_clk. A clock gate passes
+   the pulse only where its functional enable is set, and the domain resets
+   stay held off by test_mode.
+4. Set scan_en high again and shift the captured values out, while the next
+   pattern shifts in.
+
+Because the five domains pulse together, the crossings between them are
+timed as paths of one clock in capture mode (constraints/capture.sdc), at
+both corners. The capture pulse reaches each domain at these times from the
+scan_clk port, from our clock check of release 1.1's final layout at the slow
+corner (shift mode uses the same trees, and the delay cells on scan_clk's
+input of the link and air muxes are part of them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - earliest (ns)
+     - mean (ns)
+     - latest (ns)
+   * - core_clk
+     - 1.828
+     - 2.042
+     - 2.387
+   * - cfg_clk
+     - 2.038
+     - 2.088
+     - 2.561
+   * - fha_clk
+     - 2.126
+     - 2.264
+     - 2.291
+   * - fhb_clk
+     - 1.822
+     - 2.004
+     - 2.240
+   * - air_clk
+     - 1.943
+     - 1.954
+     - 1.964
+
+The SRAMs are not scanned and keep their contents, and a read register
+captures the SRAM's last read. Our capture simulation loads a pattern, gives
+the one pulse and compares every captured bit with the RTL (tests/capture).
 
 In functional operation test_mode and scan_en must be low and scan_in is held
 static. scan_out[i] then follows the last flop of chain i and is left unread.
@@ -371,7 +424,7 @@ run compares them with a fresh build.
      - the final layout extracted with the kit's rules, capacitance scaled by
        1.12 at slow and 0.88 at fast
    * - constraints
-     - vyborg_crx_func.sdc, vyborg_crx_shift.sdc
+     - vyborg_crx_func.sdc, vyborg_crx_shift.sdc, vyborg_crx_capture.sdc
      - clocks at the ports, case analysis, port budgets, drive and load. The
        block's own crossings and derates are left out, since the models have
        no internal paths.

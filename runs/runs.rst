@@ -64,4 +64,10 @@ release-1.0                  ECO route           0.120     0.00      0.060      
 place-15 (read-registers-1)  global placement    -0.216    -0.61     -0.358     0.194     not run    826,777
 cts-13 (read-registers-1)    clock tree          0.273     0.00      0.099      n/a       not run    941,777
 grt-11 (read-registers-1)    stopped in repair   -0.454    -236.0    not kept   0         not run    not kept
+capture-hold-1               ECO route           0.120     0.00      0.057      0         0          1,075,097
+release-1.1                  ECO route           0.120     0.00      0.060      0         0          1,075,097
 ===========================  ==================  ========  ========  =========  ========  =========  ==========
+
+capture-hold-1 ran the ECO stage with its new capture round on release 1.0's
+routed layout, and its figures are the ECO report's, with the flow's
+extraction. Its layout and release 1.1's are equal to release 1.0's.

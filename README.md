@@ -10,27 +10,30 @@ TDM bus on air_clk. The block is one flat level, `vyborg_crx`, in IHP SG13G2 at
 133 MHz, taken from Verilog to GDS with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Routed layout, release 1.0](runs/release-1.0.png)
+![Routed layout, release 1.1](runs/release-1.1.png)
 
-The picture is the final layout of release 1.0 (runs/release-1.0.rst): the
+The picture is the final layout of release 1.1 (runs/release-1.1.rst): the
 eight SRAMs in outline with the channel through the middle rows, the rate loop
 green, the Farrow blue, the crossbar purple, the output FIFO cyan and the
 register file pink.
 
-**Release 1.0 is commit 703a4cb, and it is signed off.** `make signoff`
-with `--record` on a clean checkout of that commit rebuilt every stage from
-synthesis to the ECO and the views and gave SIGNOFF PASS at `vyborg_crx` in
-both modes at every corner. Every one of the project's own checks passed:
-clock skew, insertion delay and reset spread in both modes, the floorplan and
-scan chain check, the four-state reset check and the scan flush. `signoff run
---release` on the same build also gave SIGNOFF PASS. The RTL is frozen at
-commit c003436 (doc/plan.rst, RTL freeze). The commits after 703a4cb change
-only documents, run records and a report script that no make target runs.
+**Release 1.1 is commit 48a7b97, and it is signed off in the func, shift and
+capture modes.** `make signoff` with `--record` on a clean checkout of that
+commit rebuilt every stage from synthesis to the ECO and the views and gave
+SIGNOFF PASS at `vyborg_crx` in all three modes at every corner. Every one of
+the project's own checks passed: clock skew, insertion delay and reset spread
+in the three modes, the floorplan and scan chain check, the four-state reset
+check, the scan flush, and the scan capture simulation on the stitched
+placement and on the final netlist. `signoff run --release` on the same build
+also gave SIGNOFF PASS. Release 1.1 adds the scan capture mode to release 1.0
+(commit 703a4cb, the previous release) and changes neither the RTL nor the
+layout. The RTL is frozen at commit c003436 (doc/plan.rst, RTL freeze). The
+commits after 48a7b97 change only documents and run records.
 
 ## Targets and results
 
-Figures are from release 1.0 (`make signoff` with `--record` on a clean
-checkout of 703a4cb, figures in runs/signoff.csv) unless the source says
+Figures are from release 1.1 (`make signoff` with `--record` on a clean
+checkout of 48a7b97, figures in runs/signoff.csv) unless the source says
 otherwise.
 
 | target | limit | measured | source |
@@ -46,25 +49,31 @@ otherwise.
 | utilization at the floorplan | 53% at RTL freeze | 52.91% | own floorplan check |
 | region density before the tree | at most 60% | 53.1% (band A) | own floorplan check |
 | scan chains | ten, one tree each | ten, 152 to 882 flops, flush passes on the final netlist | floorplan check, own scan flush |
-| setup and hold, both modes, both corners | no negative slack | setup +0.120 ns, hold +0.060 ns | signoff slack |
-| clock skew, insertion delay, both modes | 0.6 ns, 2.7 ns per domain | skew at most 0.559 ns (core_clk); insertion at most 2.376 ns in func and 2.561 ns in shift (cfg_clk) | own check_clocks |
+| scan capture | every captured bit as the RTL's | 6,308 of 6,572 flops compared, no mismatch, on the stitched placement and the final netlist; 264 listed (SRAM read registers and 8 synchronizer inputs) | own scan capture simulation |
+| setup and hold, func, shift and capture, both corners | no negative slack | setup +0.120 ns, hold +0.060 ns (func); shift and capture setup +16.628 ns, hold +0.064 ns | signoff slack |
+| capture hold between domains | no negative slack | worst crossing +0.208 ns (fha_clk to core_clk, fast); no pair of domains misses before or after the ECO | ECO capture report (runs/release-1.1.rst) |
+| clock skew, insertion delay, three modes | 0.6 ns, 2.7 ns per domain | skew at most 0.559 ns (core_clk); insertion at most 2.376 ns in func and 2.561 ns in shift and capture (cfg_clk) | own check_clocks |
 | recovery and removal, reset arrival spread | met, 1.0 ns | recovery and removal met; spread at most 0.577 ns (core) | signoff slack, own check_clocks |
 | clock-pin slew | 150 ps at the typical corner | met | signoff clocks |
-| slew, capacitance, fanout | Liberty and SDC limits | met (19 of 19 items) | signoff electrical |
+| slew, capacitance, fanout | Liberty and SDC limits | met (28 of 28 items) | signoff electrical |
 | detailed routing, antennas, DRC, LVS | no violation | 0 router violations, antennas pass, main DRC rules clean (extra rules not run), LVS passes | signoff routing, antenna, drc, lvs |
 | static IR drop | 2.5% per rail | 1.48 mV (0.12%) VDD, 1.89 mV (0.16%) VSS at 87.47 mW | signoff ir |
 | four-state reset check | no unknown control output after reset | passes | own xcheck on the final netlist |
 
 ## Worst paths
 
-These are the worst path of each kind in release 1.0's sign-off timing, with
-the signoff command's extracted parasitics and 5% OCV.
+These are the worst path of each kind in release 1.1's sign-off timing, with
+the signoff command's extracted parasitics and 5% OCV. The worst path between
+two domains in capture mode is from the ECO stage's report of capture hold by
+pair of domains, with the flow's extraction (runs/capture-hold-1.rst).
 
 | check | mode, corner | slack (ns) | from | to |
 |---|---|---|---|---|
 | setup | func, slow | +0.120 | u_route_fifo_1/u_sram/u_macro/B_DOUT[17] | u_route_fifo_1/rd_data[17] |
 | hold | func, fast | +0.060 | axi_wdata[13] | u_regs/w_data_held[13] |
 | hold | shift, fast | +0.064 | axi_wdata[13] | u_regs/w_data_held[13] |
+| hold | capture, fast | +0.064 | axi_wdata[13] | u_regs/w_data_held[13] |
+| hold between domains (ECO report) | capture, fast | +0.208 | u_fh_rx_a/wr_gray[19] | u_route_fifo_2/u_sync_write/stage1[1] |
 | output hold | func, fast | +0.139 | u_air_tx/data_out[26] | tdm_data[26] |
 | recovery | func, slow | +3.911 | u_reset_ctrl/core_replica_0 | u_rate_loop/rd_addr[39] |
 | removal | func, fast | +0.191 | u_reset_ctrl/u_reset_sync_watch_air/stage2 | u_monitor_air/toggle |
@@ -80,8 +89,9 @@ although the specification places them beside the pins.
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the design review
 table (doc/design_review.rst), the reference model, every RTL unit at full
-size, the top-level testbench, coverage in CI, the constraints for both modes,
-scan stitching with its chain check and flush simulation, the clock, reset and
+size, the top-level testbench, coverage in CI, the constraints for the func,
+shift and capture modes, scan stitching with its chain check, flush and capture
+simulations, capture hold between the domains, the clock, reset and
 scan enable trees, the floorplan with its channel through the middle SRAM rows,
 wire parasitics fitted to the extraction, the flow to GDS, the ECO stage on the
 routed layout (`make eco`), the hand-off views (`make views`) and the
@@ -103,7 +113,7 @@ Open:
   in each band and a transport register before each SRAM's read port
   (doc/design_review.rst, row 18) is not done.
 - The read registers are not placed beside their SRAM pins, as the
-  specification's read timing assumes. In release 1.0, 203 of the 256 stand
+  specification's read timing assumes. In release 1.1, 203 of the 256 stand
   over 100 um (Manhattan) from their B_DOUT pin, up to 1,080 um (route 2),
   as flow/report_read_registers.tcl measures on the final database. The SRAM
   read is the worst setup path (+0.120 ns), after the ECO buffered the SRAM
@@ -122,10 +132,11 @@ Open:
 - The ECO stage's fanout repair can put a sg13g2_buf_1 in front of a long
   routed net, and its retry after a detailed-route stop on a pin without
   access (DRT-1231) has never run.
-- Scan capture is not constrained. The constraints cover the functional and
-  shift modes, and the scan flush covers shift. The bench's test=scan_clock
-  runs every domain on scan_clk with scan_en low, but checks only the
-  register file and the clock monitors.
+- The scan capture simulation compares one pattern through one capture
+  cycle, without timing, and leaves out the 256 SRAM read registers (they
+  capture the SRAM's last read, which no chain sets) and the first stages of
+  the 8 write pointer synchronizers' bit 8 (tests/capture). The SRAMs
+  themselves are not tested in any mode.
 
 ## Layout of the repository
 
@@ -134,11 +145,11 @@ Open:
 | rtl/ | the RTL, one module per file, and the cell wrappers |
 | model/ | the cycle-level reference model |
 | tb/ | the top-level testbench (tb/README.rst lists its runs) |
-| constraints/ | SDC for the func and shift modes |
+| constraints/ | SDC for the func, shift and capture modes |
 | flow/ | ORFS settings, the project's hooks and the ECO stage; flow/checks/ the floorplan, clock and view checks |
 | signoff/ | the sign-off configuration, its locked limits and the supply feed points |
 | views/ | the abstract LEF and the slow and fast Liberty models of the signed layout, written by `make views` |
-| tests/ | the scan flush and four-state reset simulations, and inputs that the checks were seen to fail on |
+| tests/ | the scan flush, scan capture and four-state reset simulations, and inputs that the checks were seen to fail on |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run records and the runs table (runs/runs.rst) |
 
@@ -157,23 +168,27 @@ Verilator, Icarus Verilog and KLayout, with the IHP SG13G2 kit in
 
 It runs `signoff run signoff/vyborg_crx.toml --only lock,design,bench,mutants,coverage`,
 then synthesis, floorplan, scan stitching and global placement, the floorplan
-and scan chain check and `signoff run --early` on the placed database (19
-minutes on 3 threads for 703a4cb). Single stages are `make synth`,
+and scan chain check and `signoff run --early` on the placed database (17
+minutes on 3 threads for 6e8adef, whose flow through placement equals release
+1.1's). Single stages are `make synth`,
 `make floorplan`, `make place`, `make check-floorplan`, `make early` and
 `make function`.
 
 `make signoff` builds the routed block in build/flow-route (`make cts`,
 `make grt`, `make route`, `make final`: clock and reset trees, shift-mode hold
 repair, global and detailed routing, fill cells, GDS), repairs the routed
-layout on extracted parasitics (`make eco`), writes the supply feed points
+layout on extracted parasitics (`make eco`: func, then shift hold and capture
+hold where they miss), writes the supply feed points
 (`make power-sources`) and the hand-off views (`make views`: GDS, abstract LEF,
-Liberty for the slow and fast corners, netlist, SPEF and the SDC of both
+Liberty for the slow and fast corners, netlist, SPEF and the SDC of the three
 modes, each read back), runs `signoff run signoff/vyborg_crx.toml`, which also
 holds the committed LEF and Liberty to the fresh ones, and then the project's
 own checks on the final layout (`make own-checks`): the floorplan and scan
-chain check, skew, insertion delay and reset release spread in both modes
-(`make check-clocks`), the four-state reset simulation of the final netlist
-(`make xcheck`) and the scan flush through every chain (`make scan-flush`).
+chain check, skew, insertion delay and reset release spread in the three
+modes (`make check-clocks`), the four-state reset simulation of the final
+netlist (`make xcheck`), the scan flush through every chain (`make
+scan-flush`) and the scan capture simulation on the stitched placement and the
+final netlist (`make scan-capture`).
 `FINAL_VARIANT=base` points sign-off, views and checks at the layout before
 the ECO. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
