@@ -83,6 +83,8 @@ module crx_rate_loop (
     wire [255:0] route_freq;
     reg  [7:0]   down_seen;
     reg  [7:0]   reacquire;
+    reg  [7:0]   off_seen;
+    reg  [7:0]   filled;
     reg  [7:0]   count_parity;
     reg  [31:0]  elapsed_next;
     wire [7:0]   count_changed;
@@ -105,6 +107,8 @@ module crx_rate_loop (
     reg          s1_lost;
     reg          s1_down_seen;
     reg          s1_reacquire;
+    reg          s1_off_seen;
+    reg          s1_filled;
     reg  [4:0]   s1_kp;
     reg  [4:0]   s1_ki;
 
@@ -153,7 +157,9 @@ module crx_rate_loop (
     wire [31:0]  integ_next;
     wire [31:0]  freq_next;
 
-    // Link loss and air hold flags
+    // Link loss, air hold and disable flags
+    // No round runs while the air hold is asserted, so a disable between two
+    // slots must be remembered as well as a link loss.
     genvar r;
     generate
         for (r = 0; r < 8; r = r + 1) begin : g_flag
@@ -168,9 +174,11 @@ module crx_rate_loop (
                 if (!rst_n) begin
                     down_seen[r] <= 1'b0;
                     reacquire[r] <= 1'b0;
+                    off_seen[r]  <= 1'b0;
                 end else begin
                     down_seen[r] <= link_lost | (down_seen[r] & ~in_slot);
                     reacquire[r] <= air_hold | (reacquire[r] & ~in_slot);
+                    off_seen[r]  <= ~route_en[r] | (off_seen[r] & ~in_slot);
                 end
             end
         end
@@ -228,6 +236,8 @@ module crx_rate_loop (
             s1_lost      <= 1'b0;
             s1_down_seen <= 1'b0;
             s1_reacquire <= 1'b0;
+            s1_off_seen  <= 1'b0;
+            s1_filled    <= 1'b0;
         end else begin
             s1_valid     <= round_active;
             s1_route     <= slot;
@@ -237,6 +247,8 @@ module crx_rate_loop (
             s1_lost      <= link_lost_now;
             s1_down_seen <= down_seen[slot];
             s1_reacquire <= reacquire[slot];
+            s1_off_seen  <= off_seen[slot];
+            s1_filled    <= filled[slot];
         end
     end
 
@@ -283,7 +295,7 @@ module crx_rate_loop (
     assign fill          = s1_count - s1_rd;
     assign fill_in_range = (fill >= 9'd4) & (fill <= 9'd252);
     assign written       = s1_count - s1_base;
-    assign delay_reached = written >= {1'b0, s1_delay_field};
+    assign delay_reached = s1_filled | (written >= {1'b0, s1_delay_field});
     assign elapsed       = s1_changed ? 4'd0 : s1_elapsed;
 
     // 65536 / 8.6575 = 7570 per core cycle
@@ -308,28 +320,39 @@ module crx_rate_loop (
     assign error       = {fill_error, 16'd0} + {{8{phase_error[16]}}, phase_error};
 
     // Cycle S+1: route state
+    wire stop;
     wire route_up;
     wire settle;
     wire take_base;
     wire running;
+    wire restart;
     wire start;
     wire fault;
     wire normal;
     wire live;
     wire read_first;
+    wire [3:0] read_count;
+    wire [4:0] mute_sum;
 
-    assign route_up   = s1_enable & ~s1_lost;
+    assign stop       = ~s1_enable | (s1_off_seen & (s1_state != STATE_IDLE));
+    assign route_up   = ~stop & ~s1_lost;
     assign settle     = route_up & ((s1_state == STATE_IDLE) | s1_down_seen);
     assign take_base  = route_up & ~s1_down_seen & (s1_state == STATE_SETTLE2);
     assign running    = route_up & ~s1_down_seen & (s1_state == STATE_RUN);
-    assign start      = (route_up & ~s1_down_seen & (s1_state == STATE_WAIT) & delay_reached) | (running & (s1_reacquire | ~fill_in_range));
+    assign restart    = running & (s1_reacquire | ~fill_in_range);
+    assign start      = ((route_up & ~s1_down_seen & (s1_state == STATE_WAIT)) | restart) & delay_reached;
     assign fault      = running & ~s1_reacquire & ~fill_in_range;
     assign normal     = running & ~s1_reacquire & fill_in_range;
     assign live       = normal & (s1_mute == 4'd8);
     assign read_first = normal & ~advance_zero;
 
+    // The mute count counts samples read since the start, not rounds, since
+    // a round with an advance of 0 reads nothing.
+    assign read_count = advance_two ? 4'd2 : (advance_zero ? 4'd0 : 4'd1);
+    assign mute_sum   = {1'b0, s1_mute} + {1'b0, read_count};
+
     always @(*) begin
-        if (!s1_enable) begin
+        if (stop) begin
             state_next = STATE_IDLE;
         end else if (s1_lost) begin
             state_next = STATE_DOWN;
@@ -341,6 +364,8 @@ module crx_rate_loop (
             state_next = STATE_WAIT;
         end else if (start) begin
             state_next = STATE_RUN;
+        end else if (restart) begin
+            state_next = STATE_WAIT;
         end else begin
             state_next = s1_state;
         end
@@ -351,7 +376,7 @@ module crx_rate_loop (
     assign rd_start          = s1_count - {1'b0, s1_delay_field} + 9'd1;
     assign frac_next         = start ? {elapsed_fraction, 16'd0} : (normal ? phase_sum[31:0] : s1_frac);
     assign rd_next           = start ? rd_start : (normal ? rd_advanced : s1_rd);
-    assign mute_next         = start ? 4'd0 : ((normal & (s1_mute != 4'd8)) ? s1_mute + 4'd1 : s1_mute);
+    assign mute_next         = start ? 4'd0 : (normal ? ((mute_sum > 5'd8) ? 4'd8 : mute_sum[3:0]) : s1_mute);
     assign base_next         = take_base ? s1_count : s1_base;
     assign active_delay_next = start ? s1_delay_field : s1_active_delay;
 
@@ -368,7 +393,7 @@ module crx_rate_loop (
             s2_valid  <= s1_valid;
             s2_route  <= s1_route;
             s2_normal <= s1_valid & normal;
-            s2_clear  <= s1_valid & ~s1_enable;
+            s2_clear  <= s1_valid & stop;
             s2_live   <= s1_valid & live;
             s2_twice  <= s1_valid & normal & advance_two;
             s2_fault  <= s1_valid & fault;
@@ -552,6 +577,23 @@ module crx_rate_loop (
                 end else begin
                     integ <= integ_next;
                     freq  <= freq_next;
+                end
+            end
+
+            // Words written since the base, remembered from 256 on
+            // The base and w are 9 bits, so their difference alone cannot tell
+            // 240 words from 752 after an air stop without rounds.
+            wire [8:0] since_base;
+
+            assign since_base = write_count[9*r+8:9*r] - base;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    filled[r] <= 1'b0;
+                end else if (s1_valid & take_base & (s1_route == ROUTE)) begin
+                    filled[r] <= 1'b0;
+                end else begin
+                    filled[r] <= filled[r] | since_base[8];
                 end
             end
 
