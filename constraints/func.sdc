@@ -16,6 +16,20 @@ set_case_analysis 0 [get_ports scan_en]
 # Margins, port drive and load
 source constraints/common.tcl
 
+# core_clk and cfg_clk pins
+# The chip top brings both clocks from one source with rising edges aligned, and
+# either pin may see its edge up to 0.3 ns before the other. Paths between the
+# two clocks carry that tolerance on top of their own uncertainty, for setup and
+# for hold, so the block is timed for any pin skew within it.
+set pin_tolerance 0.3
+foreach {launch capture} {cfg_clk core_clk core_clk cfg_clk} {
+    set period [get_property [get_clocks $capture] period]
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] \
+        -setup [format %.4f [expr {0.03 * $period + $pin_tolerance}]]
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] \
+        -hold [format %.4f [expr {0.05 + $pin_tolerance}]]
+}
+
 # Fronthaul link A on fha_clk
 set fha_inputs [get_ports {fha_data[*] fha_sid[*] fha_valid fha_strobe}]
 set_input_delay -max 3.7 {*}[at_mean_arrival fha_clk] $fha_inputs
@@ -100,8 +114,11 @@ set_max_delay 7.52 -ignore_clock_latency -from [get_clocks air_clk] -to [get_clo
 set_false_path -hold -from [get_clocks air_clk] -to [get_clocks core_clk]
 
 # Output FIFO write pointer, frame words and air hold into air_clk
-# The Gray write pointer passes crx_sync and qualifies the frame words, and the air hold asserts the air reset.
-# One core cycle keeps a frame settled before the pointer that announces it.
+# The Gray write pointer passes crx_sync, and the air hold asserts the air reset.
+# A frame and the pointer that announces it are written at the same core_clk edge.
+# The air side takes a frame only at a pop behind the two-flop synchronizer, two
+# air_clk edges or more after the pointer reached its first stage, and one core
+# cycle bounds every frame bit well inside that.
 set_max_delay 7.52 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks air_clk]
 # Asynchronous clocks, checked by the bound above.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks air_clk]
