@@ -27,7 +27,7 @@ whole sample.
      - After 64 edges (0.52 us) the link leaves reset and takes words again
        from the next valid strobe word. Each route settles for two slots,
        waits for D new samples, restarts D samples behind the writer and
-       stays muted for eight rounds.
+       stays muted until it has read eight samples.
    * - air_clk
      - No rounds run, the output FIFO takes no writes, and the air domain is
        held in reset, so the TDM outputs are all zero. The links keep writing
@@ -36,7 +36,9 @@ whole sample.
        hold falls five core cycles later, and the air reset is released on
        the second air_clk edge after that. In the first tick's round each
        running route restarts from the samples its link kept writing, D
-       samples behind the writer, muted for eight rounds. Frames leave from
+       samples behind the writer, muted until it has read eight samples. A
+       route whose DELAY was raised since its last enable or link return
+       waits until D samples have been written since then. Frames leave from
        the sixth tick on.
 
 Requirement 5 allows a route 20 us from the clock's return to relock, with

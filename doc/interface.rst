@@ -269,7 +269,8 @@ Fields not listed read as zero and ignore writes.
 CONTROL. Setting ROUTE_EN bit r from 0 to 1 copies ROUTE r's SID into the
 route's active stream ID, which the link uses from then on. The route then
 settles, waits until D samples of that stream have been written, and starts.
-Clearing the bit stops the route at its next slot and clears its loop filter.
+Clearing the bit stops the route at its next slot and clears its loop filter,
+also when the bit is set again before a slot has run (during an air stop).
 After clearing a bit, software must wait at least 100 ns before setting it
 again, or the link may not see the enable fall and then keeps the previous
 stream ID until the next enable.
@@ -292,7 +293,10 @@ write clears all three fields, whatever its data and strobes.
 
 ROUTE r. DELAY is the route's delay D in samples. The valid range is 8 to 240.
 SID and DELAY are taken when the route starts, so a change while the route
-runs takes effect at its next start (SID at its next enable).
+runs takes effect at its next start (SID at its next enable). A start needs D
+samples written since the route's last enable or link return, so a route whose
+DELAY was raised and which restarts (after an air stop or a fill fault) waits,
+muted, until that many have been written.
 
 GAIN k r. 0x4000 is a gain of 1.0. The range is -2.0 to +1.99994.
 

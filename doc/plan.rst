@@ -153,35 +153,49 @@ Route state
 -----------
 
 Each route has a state, and its transitions take place only in its own slot,
-with the inputs as they stand in that cycle. Two flags per route remember
-events that can come between slots: down_seen is set in every cycle in which
-the route's link is declared lost, and reacquire is set in every cycle in
-which the air hold is asserted. Both are cleared in the route's slot, and a
-flag that is set and cleared in the same cycle stays set, so that a route that
-goes to DOWN in the last lost cycle still settles again.
+with the inputs as they stand in that cycle. No round runs while the air hold
+is asserted, so three flags per route remember events that can come between
+slots: down_seen is set in every cycle in which the route's link is declared
+lost, reacquire in every cycle in which the air hold is asserted, and off_seen
+in every cycle in which CONTROL bit r is 0. All three are cleared in the
+route's slot, and a flag that is set and cleared in the same cycle stays set,
+so that a route that goes to DOWN in the last lost cycle still settles again.
+
+A fourth flag counts the words written since the base past what 9 bits hold.
+filled is set at the end of every cycle in which (w - base) mod 512 is 256 or
+more, and cleared at the end of cycle S + 1 of the slot that takes the base
+(the clear wins). The route has reached its delay in slot r when filled is set
+or (w - base) mod 512 is at least its DELAY field. Because w steps by one,
+filled catches the count however long the rounds stop, whereas (w - base)
+mod 512 alone reads 240 for 752 words after a long air stop.
 
 The states are IDLE, DOWN, SETTLE1, SETTLE2, WAIT and RUN. In slot r the first
 rule that applies is taken:
 
-#. Route disabled (CONTROL bit r is 0): go to IDLE, and clear the integrator
-   and the frequency word.
+#. Route disabled (CONTROL bit r is 0), or off_seen set and the state is not
+   IDLE: go to IDLE, and clear the integrator and the frequency word.
 #. Link declared lost: go to DOWN.
 #. IDLE, or down_seen set: go to SETTLE1. This is a newly enabled route or a
    link that has come back.
 #. SETTLE1: go to SETTLE2.
 #. SETTLE2: go to WAIT, and take the base, base = w.
-#. WAIT: if (w - base) mod 512 is at least the route's DELAY field, start (see
-   below). Otherwise stay.
-#. RUN with reacquire set: start.
-#. RUN with the fill out of range (fill < 4 or fill > 252, with fill defined
-   below): start, and raise the route's fault pulse in cycles S + 2 and S + 3,
-   so that exactly one cfg_clk edge takes it into EVENT.
+#. WAIT: start (see below) if the delay is reached. Otherwise stay.
+#. RUN with reacquire set, or with the fill out of range (fill < 4 or
+   fill > 252, with fill defined below): start if the delay is reached, and
+   otherwise go to WAIT. A fill out of range without reacquire also raises the
+   route's fault pulse in cycles S + 2 and S + 3, so that exactly one cfg_clk
+   edge takes it into EVENT.
 #. RUN otherwise: a normal round.
 
-The two settle slots make the base wait for at least nine core cycles after
-the event, which is longer than the link's enable synchronizer plus the write
+A route that is disabled and enabled again while no round runs therefore goes
+to IDLE in its first slot after the hold, with its loop filter cleared, and
+settles in the next one, exactly as if a slot had seen the disable. The two
+settle slots make the base wait for at least nine core cycles after the
+event, which is longer than the link's enable synchronizer plus the write
 pointer's way back. Words of an old stream, and samples written before a link
-reset, are therefore never counted towards the D samples that a start needs.
+reset, are therefore never counted towards the D samples that a start needs,
+and every start, from WAIT or from RUN, reads only words written after the
+base.
 
 A start sets the read pointer to rd = (w - D + 1) mod 512, loads the
 accumulator's fraction from the elapsed count (frac = e16 x 65536, see below),
@@ -189,13 +203,16 @@ takes D as the route's active delay, clears the mute count m, and enters RUN.
 It reads no sample in that slot. The extra sample stands for the advance that
 a normal round would have made in that slot, so the next round finds the
 error at zero rather than one sample ahead (with rd = w - D the loop spends
-some 20 to 40 us pulling that sample back). The integrator and frequency word are kept, so only the
-phase is acquired again after a clock stop.
+some 20 to 40 us pulling that sample back). The integrator and frequency word
+are kept, so only the phase is acquired again after a clock stop.
 
-A normal round increments m up to 8. The route contributes to the crossbar
-(it is live) in a normal round in which m was already 8 at the start of the
-slot, so a route is muted for its first eight normal rounds after a start,
-while its history fills. The route's running status is RUN with m = 8.
+A normal round adds its advance (the samples it reads, 0, 1 or 2) to m, up to
+8. The route contributes to the crossbar (it is live) in a normal round in
+which m was already 8 at the start of the slot. A route is therefore muted
+until it has read eight samples since its start, which fills its history at
+every FARROW_ORDER (N + 1 samples, five at most) even when the loop is wound
+up and many rounds read nothing. At a steady rate that takes eight normal
+rounds. The route's running status is RUN with m = 8.
 
 Rate loop
 ---------
@@ -559,8 +576,10 @@ Restart behaviour
 
 A route on a stopped link relocks when it is running again (STATUS bit set).
 From the clock's return this takes the monitor's 64 edges, two settle slots,
-D new samples and eight muted rounds: about 9.5 us at D = 128 and 16.7 us at
-D = 240. The latency after the restart is D samples plus the fixed pipeline,
+D new samples and eight samples read while muted: about 9.5 us at D = 128 and
+16.7 us at D = 240. After an air stop a running route restarts at once, unless
+its DELAY was raised after its base and fewer words have been written since,
+and then it waits for them, at most 240 samples (15.6 us). The latency after the restart is D samples plus the fixed pipeline,
 so it is within one air sample of the latency before the stop. Routes on the
 other link are not affected by a link stop. An air stop restarts every route
 from its own data.
@@ -661,6 +680,26 @@ and with the eight SRAMs (770,133 um2) at 53% utilization and 1.8:1 the core is
 2,340.48 x 1,300.32 um (3.043 mm2). From now on an RTL change needs a reason
 from a report, a review or a failing test, and each one is listed here with
 that reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - Rate loop: off_seen flag, and rule 1 of Route state also stops a route
+       whose enable was low since its last slot
+     - A route disabled and enabled again during an air stop stayed in RUN
+       and restarted without settling, playing up to D samples of its old
+       stream (testbench run ``test=air_reconfig``).
+   * - Rate loop: filled flag, and a start from RUN needs the delay reached
+       since the base, else WAIT
+     - After DELAY was raised while a route ran, a reacquire or fill fault
+       restart read words from before the base, of an old stream or from
+       before a link reset (``test=raised_delay``).
+   * - Rate loop: the mute count adds the samples read, not the rounds
+     - At FARROW_ORDER 4 a wound-up loop reads nothing in every other round,
+       so a route went live with a history sample from before its start
+       (``test=wound_up``).
 
 Floorplan
 ---------
