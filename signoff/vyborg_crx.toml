@@ -47,8 +47,10 @@ reason = "Gray-coded write pointers through crx_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fh_rx_a.wr_addr", "u_fh_rx_b.wr_addr", "u_out_fifo.write_count"]
-reason = "the top bit of a Gray pointer equals the binary count's, and synthesis keeps one register for both"
+from = ["u_fh_rx_a.wr_addr[8]", "u_fh_rx_a.wr_addr[17]", "u_fh_rx_a.wr_addr[26]", "u_fh_rx_a.wr_addr[35]",
+    "u_fh_rx_b.wr_addr[8]", "u_fh_rx_b.wr_addr[17]", "u_fh_rx_b.wr_addr[26]", "u_fh_rx_b.wr_addr[35]",
+    "u_out_fifo.write_count[2]"]
+reason = "the top bit of each Gray pointer equals its binary count's, and synthesis keeps one register for both"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -71,7 +73,7 @@ reason = "stream IDs are held in cfg_clk and loaded only by a rising synchronize
 scheme = "qualified"
 from = ["u_out_fifo.frame_*"]
 to = ["u_air_tx.data_out", "u_air_tx.pending"]
-reason = "frame words are written a cycle before the Gray write pointer that announces them and are read only behind it"
+reason = "a frame is written at the same core_clk edge as the Gray write pointer that announces it, and the air side takes it only at a pop behind the two-flop synchronizer, two air_clk edges or more after the pointer reached its first stage"
 
 [[crossing]]
 scheme = "reset"

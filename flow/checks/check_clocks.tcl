@@ -128,7 +128,7 @@ foreach clock [all_clocks] {
     set arrivals {}
     foreach pin [get_pins -hierarchical */RESET_B] {
         set cell_name [get_full_name [get_cells -of_objects $pin]]
-        if {[regexp {u_reset_sync_|u_sync_toggle|/toggle|/core_replica_} $cell_name]} { continue }
+        if {[regexp {^u_reset_ctrl/u_reset_sync_|^u_reset_ctrl/core_replica_} $cell_name]} { continue }
         set clock_pin [get_pins -quiet $cell_name/CLK]
         if {$clock_pin eq ""} { continue }
         if {[lsearch -exact [lmap c [get_property $clock_pin clocks] {get_name $c}] $clock_name] < 0} { continue }
