@@ -276,17 +276,28 @@ again, or the link may not see the enable fall and then keeps the previous
 stream ID until the next enable.
 
 LOOP. KP_SHIFT and KI_SHIFT set the proportional and integral gains of every
-route's PI filter as 2^-KP_SHIFT and 2^-KI_SHIFT. A new value is used from the
-next slot.
+route's PI filter as 2^-KP_SHIFT and 2^-KI_SHIFT. A slot uses LOOP as it
+stands in its cycle S (see the design specification's pipeline timing), so a
+write at cfg_clk edge E is used by every slot whose cycle S starts at E or
+later.
 
 STATUS. RUNNING bit r is set while route r is in RUN and live. The LOST bits
 are set while that clock is declared lost, and after the core reset until the
-clock has given 64 edges.
+clock has given 64 edges. RUNNING changes at the end of cycle S + 1 of the
+route's slot, and LOST at the core_clk edge that declares the clock lost or
+back. A read returns both as they stood before its edge.
 
-EVENT. A LOSS bit is set when that clock is declared lost (not by the state
-after reset), and a ROUTE_FAULT bit when the route's fill left the range 4 to
-252 and it restarted. Writing 1 clears a bit. When an event and a clearing
-write meet at one edge, the bit stays set.
+EVENT. A LOSS bit is set when that clock is declared lost, and a ROUTE_FAULT
+bit when the route's fill left the range 4 to 252 and it restarted. Only a
+change from running to lost is a loss. A gap while the clock is already lost,
+including the lost state after the core reset, is neither an event nor
+counted. A declared loss enters EVENT and LOSS_COUNT at the first cfg_clk edge
+after the core_clk edge that declares it, which is two core_clk edges later
+when that edge is also a cfg_clk edge. A source that sends no valid word while
+its link clock runs sets ROUTE_FAULT each time the route's fill falls below 4,
+and at D above about 230 up to seven more times after the source resumes (see
+the design specification's route state). Writing 1 clears a bit. When an event
+and a clearing write meet at one edge, the bit stays set.
 
 LOSS_COUNT. Each field counts the losses of its clock and stops at 255. Any
 write clears all three fields, whatever its data and strobes.

@@ -206,6 +206,18 @@ error at zero rather than one sample ahead (with rd = w - D the loop spends
 some 20 to 40 us pulling that sample back). The integrator and frequency word
 are kept, so only the phase is acquired again after a clock stop.
 
+A long source stall (link clock running, no valid word) restarts the route
+each time its fill falls below 4 and drives the integrator and frequency word
+to -2^31. After the source resumes, the route reads half a sample per round
+until its fill is back at D, and its phase error is within half a sample about
+2D + 620 rounds later at the default LOOP (57 us at D = 128). Above D = 230 or
+so the loop overshoots by about 20 samples, takes the fill past 252 and
+restarts on fill faults up to seven more times, for up to 1,250 rounds
+(81 us). Note that the route is live again once it has read eight samples
+after each restart, while its latency is still short. These figures come from
+the loop's equations stepped round by round for D = 8 to 240 at 0 and +/-100
+ppm, not from a simulation of the RTL.
+
 A normal round adds its advance (the samples it reads, 0, 1 or 2) to m, up to
 8. The route contributes to the crossbar (it is live) in a normal round in
 which m was already 8 at the start of the slot. A route is therefore muted
@@ -494,7 +506,9 @@ change). The clock is declared lost at the end of the cycle in which g reaches
 reaches 6 clears b. The clock is declared back at the end of the cycle in
 which b reaches 64, and b is cleared. The monitor starts in the lost state
 after the core reset, so each watched domain leaves reset only after 64 clean
-edges.
+edges. Only a change from running to lost is a loss, which EVENT and
+LOSS_COUNT record. A gap while the clock is already lost, including the lost
+state after the core reset, only clears b.
 
 A stop that the monitor does not see leaves a gap between watched edges of at
 most 6 core cycles plus one watched period (about 53 ns for a link), less than
@@ -900,9 +914,11 @@ supply fed only where such a strap crosses a TopMetal1 stripe of its own net,
 so the figure includes the drop along the stripes between straps.
 ``flow/power_sources.tcl`` writes these feed points from the final layout into
 the sign-off configuration (``make power-sources``). The limit is 2.5% of 1.2 V
-(30 mV) on VDD and on VSS. The block is not partitioned, so the whole limit
-belongs to this level, measured from the TopMetal1 crossings. The chip top's
-own drop above them is not part of it.
+(30 mV) on VDD and on VSS for the block and the chip's grid together, because
+their drops add. The block's sign-off compares its own drop from the TopMetal1
+crossings with the whole 30 mV, and the chip's grid above the crossings may
+drop what the block's latest measured figure leaves (integration notes, Supply
+and IR drop).
 
 Clock structure
 ~~~~~~~~~~~~~~~
