@@ -267,6 +267,11 @@ module crx_rate_loop (
     end
 
     // Cycle S+1: phase add and carry
+    // The upper half is added for both carries from the lower half, which
+    // then selects one, so the carry that decides the read is ready early.
+    wire [16:0] phase_low;
+    wire [16:0] phase_high_carry0;
+    wire [16:0] phase_high_carry1;
     wire [32:0] phase_sum;
     wire        advance_zero;
     wire        advance_two;
@@ -274,7 +279,10 @@ module crx_rate_loop (
     wire [8:0]  rd_plus_two;
     wire [8:0]  rd_advanced;
 
-    assign phase_sum    = {1'b0, s1_frac} + {1'b0, s1_freq};
+    assign phase_low         = {1'b0, s1_frac[15:0]} + {1'b0, s1_freq[15:0]};
+    assign phase_high_carry0 = {1'b0, s1_frac[31:16]} + {1'b0, s1_freq[31:16]};
+    assign phase_high_carry1 = {1'b0, s1_frac[31:16]} + {1'b0, s1_freq[31:16]} + 17'd1;
+    assign phase_sum         = {phase_low[16] ? phase_high_carry1 : phase_high_carry0, phase_low[15:0]};
     assign advance_zero = s1_freq[31] & ~phase_sum[32];
     assign advance_two  = ~s1_freq[31] & phase_sum[32];
     assign rd_plus_one  = s1_rd + 9'd1;
@@ -331,8 +339,9 @@ module crx_rate_loop (
     wire normal;
     wire live;
     wire read_first;
-    wire [3:0] read_count;
-    wire [4:0] mute_sum;
+    wire [3:0] mute_plus_one;
+    wire [3:0] mute_plus_two;
+    wire [3:0] mute_advanced;
 
     assign stop       = ~s1_enable | (s1_off_seen & (s1_state != STATE_IDLE));
     assign route_up   = ~stop & ~s1_lost;
@@ -347,9 +356,11 @@ module crx_rate_loop (
     assign read_first = normal & ~advance_zero;
 
     // The mute count counts samples read since the start, not rounds, since
-    // a round with an advance of 0 reads nothing.
-    assign read_count = advance_two ? 4'd2 : (advance_zero ? 4'd0 : 4'd1);
-    assign mute_sum   = {1'b0, s1_mute} + {1'b0, read_count};
+    // a round with an advance of 0 reads nothing. Both sums are ready before
+    // the carry, which only selects, as for rd.
+    assign mute_plus_one = (s1_mute == 4'd8) ? 4'd8 : s1_mute + 4'd1;
+    assign mute_plus_two = (s1_mute >= 4'd7) ? 4'd8 : s1_mute + 4'd2;
+    assign mute_advanced = advance_two ? mute_plus_two : (advance_zero ? s1_mute : mute_plus_one);
 
     always @(*) begin
         if (stop) begin
@@ -376,7 +387,7 @@ module crx_rate_loop (
     assign rd_start          = s1_count - {1'b0, s1_delay_field} + 9'd1;
     assign frac_next         = start ? {elapsed_fraction, 16'd0} : (normal ? phase_sum[31:0] : s1_frac);
     assign rd_next           = start ? rd_start : (normal ? rd_advanced : s1_rd);
-    assign mute_next         = start ? 4'd0 : (normal ? ((mute_sum > 5'd8) ? 4'd8 : mute_sum[3:0]) : s1_mute);
+    assign mute_next         = start ? 4'd0 : (normal ? mute_advanced : s1_mute);
     assign base_next         = take_base ? s1_count : s1_base;
     assign active_delay_next = start ? s1_delay_field : s1_active_delay;
 
