@@ -60,7 +60,9 @@ Software needs no action, but it can follow a stop in these registers:
 * STATUS RUNNING bits of a link's routes clear in the first slot after the
   loss and set again when the route relocks. During an air stop no slot
   runs, so the RUNNING bits keep their values. They clear in the first round
-  after the return and set again about 0.5 us later.
+  after the return and set again about 0.5 us later, or for a route whose
+  DELAY was raised since its last enable or link return, once that many
+  samples have been written (at most about 16 us).
 * EVENT bits 0 to 2 are set at each declared loss and cleared by writing 1.
 * LOSS_COUNT holds an 8-bit count of losses per clock. It stops at 255, and
   any write clears it.

@@ -288,7 +288,8 @@ route's slot, and LOST at the core_clk edge that declares the clock lost or
 back. A read returns both as they stood before its edge.
 
 EVENT. A LOSS bit is set when that clock is declared lost, and a ROUTE_FAULT
-bit when the route's fill left the range 4 to 252 and it restarted. Only a
+bit when the route's fill left the range 4 to 252 (the route then restarts,
+or waits if its delay is not reached). Only a
 change from running to lost is a loss. A gap while the clock is already lost,
 including the lost state after the core reset, is neither an event nor
 counted. A declared loss enters EVENT and LOSS_COUNT at the first cfg_clk edge
@@ -305,9 +306,10 @@ write clears all three fields, whatever its data and strobes.
 ROUTE r. DELAY is the route's delay D in samples. The valid range is 8 to 240.
 SID and DELAY are taken when the route starts, so a change while the route
 runs takes effect at its next start (SID at its next enable). A start needs D
-samples written since the route's last enable or link return, so a route whose
-DELAY was raised and which restarts (after an air stop or a fill fault) waits,
-muted, until that many have been written.
+samples written since the route's base, which it takes in its third slot after
+an enable or a link return (so not while air_clk is stopped, when no slot
+runs). A route whose DELAY was raised and which restarts (after an air stop or
+a fill fault) therefore waits, muted, until that many have been written.
 
 GAIN k r. 0x4000 is a gain of 1.0. The range is -2.0 to +1.99994.
 

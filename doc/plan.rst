@@ -155,11 +155,13 @@ Route state
 Each route has a state, and its transitions take place only in its own slot,
 with the inputs as they stand in that cycle. No round runs while the air hold
 is asserted, so three flags per route remember events that can come between
-slots: down_seen is set in every cycle in which the route's link is declared
-lost, reacquire in every cycle in which the air hold is asserted, and off_seen
-in every cycle in which CONTROL bit r is 0. All three are cleared in the
-route's slot, and a flag that is set and cleared in the same cycle stays set,
-so that a route that goes to DOWN in the last lost cycle still settles again.
+slots: down_seen is set at the end of every cycle in which the route's link
+is declared lost, reacquire at the end of every cycle in which the air hold is
+asserted, and off_seen at the end of every cycle in which CONTROL bit r is 0.
+All three are cleared at the end of the route's cycle S, and a flag that is
+set and cleared at the same edge stays set, so that a route that goes to DOWN
+in the last lost cycle still settles again. The rules read each flag as it
+stands in cycle S, before that edge.
 
 A fourth flag counts the words written since the base past what 9 bits hold.
 filled is set at the end of every cycle in which (w - base) mod 512 is 256 or
@@ -565,7 +567,8 @@ link or air reset is asserted alone when that clock stops:
   is high, ticks are ignored, the output FIFO takes no writes and its write
   pointer is held at zero, and the air domain is held in reset. When it falls,
   every running route has its reacquire flag set and starts again in its next
-  slot, from the samples that its link kept writing. The air reset is then
+  slot, from the samples that its link kept writing, or waits in WAIT if its
+  DELAY was raised and fewer samples have been written since its base. The air reset is then
   released, and the first tick comes on the air side's first edge after that.
 
 No port accepts a transfer while its domain is in reset: the AXI ready outputs
@@ -593,7 +596,9 @@ From the clock's return this takes the monitor's 64 edges, two settle slots,
 D new samples and eight samples read while muted: about 9.5 us at D = 128 and
 16.7 us at D = 240. After an air stop a running route restarts at once, unless
 its DELAY was raised after its base and fewer words have been written since,
-and then it waits for them, at most 240 samples (15.6 us). The latency after the restart is D samples plus the fixed pipeline,
+and then it waits for them, at most 240 samples (15.6 us). A route takes its
+base only in a slot, so when its link returns while air_clk is stopped, its
+relock counts from the later of the two returns. The latency after the restart is D samples plus the fixed pipeline,
 so it is within one air sample of the latency before the stop. Routes on the
 other link are not affected by a link stop. An air stop restarts every route
 from its own data.
@@ -714,6 +719,14 @@ that reason.
      - At FARROW_ORDER 4 a wound-up loop reads nothing in every other round,
        so a route went live with a history sample from before its start
        (``test=wound_up``).
+   * - Rate loop: the phase add is split in halves, the upper half added
+       for both carries of the lower, and the mute count's two sums are
+       formed before the carry
+     - With the mute count behind the carry, the tree stage's setup repair
+       stalled at -0.882 ns on the carry to rd path, where a 32-bit ripple
+       add took 3.4 ns. The split brings the carry about 1 ns earlier and
+       changes no output (the bench and the equivalence check of the final
+       netlist against this RTL).
 
 Floorplan
 ---------
