@@ -16,6 +16,10 @@ which was added after release 1.0 without a change to the RTL. Rows 30 to 35
 come from a review of the read side change after release 1.1, made from the
 requirements, the plan with its read side section, the released
 specification, RTL and model, and the read-registers-1 record.
+Rows 36 to 39 are faults of the route state rules and of the constraints
+between core_clk and cfg_clk found after release 1.1, and rows 40 to 42 come
+from a review of their fix, made from the requirements, the plan, the
+specification and the RTL before and after the change.
 
 .. list-table::
    :header-rows: 1
@@ -366,3 +370,70 @@ specification, RTL and model, and the read-registers-1 record.
        60 ns stop); test=regs (an enable cleared and set again); test=reset
        and test=restart (links lost in traffic), and the restart runs on the
        netlists in gatesim
+   * - 36
+     - Route 1 runs on SID 2 at DELAY 164. air_clk stops, and while it is
+       declared lost software clears CONTROL bit 1, writes SID 3 and sets
+       the bit 100 ns later. No slot runs during the air hold, so after the
+       return the route is still in RUN, restarts at w - D + 1 without
+       settling and plays D - k samples of stream 2.
+     - serious
+     - off_seen remembers a disable between slots, as down_seen does a link
+       loss, and a route that is not IDLE with off_seen set goes to IDLE with
+       its loop filter cleared, then settles on the new stream.
+     - test=air_reconfig
+   * - 37
+     - A route started at DELAY 8 on a new stream (or after a link return)
+       is given DELAY 240 while it runs. An air stop or a fill fault within
+       240 samples restarts it at w - 240 + 1, so it plays words of the old
+       stream or from before the link reset. (w - base) mod 512 alone cannot
+       tell 240 words from 752 after a long air stop.
+     - serious
+     - Every start needs the delay reached since the base, else the route
+       waits in WAIT. filled keeps the ninth bit of the count, so an air stop
+       of any length is read right.
+     - test=raised_delay (a new stream and a link return, each followed by
+       a raised DELAY and an air stop)
+   * - 38
+     - At FARROW_ORDER 4 a route whose loop was wound up to -2^31 by a source
+       stall advances by 0 in every other round, so its eight muted rounds
+       read four samples and it goes live with a history sample from before
+       its start.
+     - serious at order 4, none at the built order 2
+     - The mute count adds the samples read, up to 8.
+     - test=wound_up, at order 2, through the read position of the first
+       live sample (the bench cannot override parameters)
+   * - 39
+     - func.sdc timed core_clk and cfg_clk as exactly aligned at the pins.
+       With core_clk 0.3 ns later than cfg_clk, every cfg_clk to core_clk
+       path loses 0.3 ns of hold that no report shows, and the chip top
+       cannot time these paths from the Liberty models.
+     - serious
+     - Both directions carry 0.3 ns more setup and hold uncertainty, so the
+       flow repairs and sign-off times them for that pin skew, and the
+       integration notes and the boundary constraints state the tolerance.
+     - sign-off timing in func at both corners
+   * - 40
+     - The mute count's sum came after the 33-bit carry, on requirement 7's
+       one-cycle path. Without wires the mute flops' arrival moved from 4.84
+       to 6.76 ns, later than every rd bit.
+     - minor
+     - min(m + 1, 8) and min(m + 2, 8) are formed from m, and the carry only
+       selects. The phase add is also split in halves (RTL freeze).
+     - the tree stage's setup report and sign-off timing
+   * - 41
+     - fhb_clk returns while air_clk is stopped. The route takes its base
+       only when rounds run again, so at D = 240 it is live about 20.4 us
+       after the link's return (17.8 us after air_clk's).
+     - minor
+     - None in the design. The specification's Restart behaviour counts the
+       relock from the later of the two returns.
+     - not run in the bench, whose stops do not overlap
+   * - 42
+     - The flags were "set in every cycle", which a model can read as set in
+       cycle S itself. If the air hold is first high in cycle S of a route's
+       slot, such a model restarts the route where the RTL runs a normal
+       round, and their integrators differ from then on.
+     - minor
+     - The specification says that every flag is set and cleared at the end
+       of a cycle and read as it stands in cycle S.
+     - the model compare in every bench run

@@ -724,9 +724,8 @@ that reason.
        formed before the carry
      - With the mute count behind the carry, the tree stage's setup repair
        stalled at -0.882 ns on the carry to rd path, where a 32-bit ripple
-       add took 3.4 ns. The split brings the carry about 1 ns earlier and
-       changes no output (the bench and the equivalence check of the final
-       netlist against this RTL).
+       add took 3.4 ns. The split brings the carry about 1 ns earlier. It
+       is the same sum and the same count, so no output changes.
 
 Floorplan
 ---------
