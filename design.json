@@ -35,7 +35,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1", "+test=restart +seed=2", "+test=restart +seed=7", "+test=track +seed=3", "+test=track +seed=8 +swap", "+test=reset +seed=4", "+test=regs +seed=5", "+test=review +seed=6", "+test=scan_clock +seed=9"],
+    "plusargs": ["+test=workload +seed=1", "+test=restart +seed=2", "+test=restart +seed=7", "+test=track +seed=3", "+test=track +seed=8 +swap", "+test=reset +seed=4", "+test=regs +seed=5", "+test=review +seed=6", "+test=scan_clock +seed=9", "+test=air_reconfig +seed=10", "+test=raised_delay +seed=11", "+test=wound_up +seed=12"],
     "timescale": "1ns/1fs"
   },
   "spec": "doc/plan.rst",

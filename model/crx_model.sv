@@ -367,7 +367,7 @@ module crx_model #(parameter int FARROW_ORDER = 2) (
 
   // Core: route state and loop registers
   route_state_t state [8];
-  logic [7:0]        down_seen, reacquire;
+  logic [7:0]        down_seen, reacquire, off_seen, filled;
   logic [8:0]        base [8];
   logic [8:0]        read_pointer [8];
   logic [31:0]       frac [8];
@@ -403,6 +403,7 @@ module crx_model #(parameter int FARROW_ORDER = 2) (
   logic         route_lost;
   logic [8:0]   fill;
   logic         do_start, do_normal, do_fault, take_base, do_clear;
+  logic         delay_reached;
   logic [8:0]   next_read_pointer;
   logic [31:0]  next_frac;
   logic signed [31:0] next_integ, next_freq;
@@ -424,8 +425,12 @@ module crx_model #(parameter int FARROW_ORDER = 2) (
     take_base = 1'b0;
     do_clear = 1'b0;
 
+    // filled holds a count of 256 or more since the base, which the 9-bit
+    // difference alone loses after a long stop without rounds
+    delay_reached = filled[route] || (w_now[route] - base[route]) >= {1'b0, route_delay[route]};
+
     // Transition rules, first match wins
-    if (!route_enable[route]) begin
+    if (!route_enable[route] || (off_seen[route] && state[route] != IDLE)) begin
       next_state = IDLE;
       do_clear = 1'b1;
     end else if (route_lost) begin
@@ -438,13 +443,12 @@ module crx_model #(parameter int FARROW_ORDER = 2) (
       next_state = WAIT;
       take_base = 1'b1;
     end else if (state[route] == WAIT) begin
-      do_start = (w_now[route] - base[route]) >= {1'b0, route_delay[route]};
+      do_start = delay_reached;
     end else if (state[route] == RUN) begin
-      if (reacquire[route]) begin
-        do_start = 1'b1;
-      end else if (fill < 9'd4 || fill > 9'd252) begin
-        do_start = 1'b1;
-        do_fault = 1'b1;
+      if (reacquire[route] || fill < 9'd4 || fill > 9'd252) begin
+        do_start = delay_reached;
+        do_fault = !reacquire[route];
+        if (!delay_reached) next_state = WAIT;
       end else begin
         do_normal = 1'b1;
       end
@@ -476,7 +480,8 @@ module crx_model #(parameter int FARROW_ORDER = 2) (
     end else if (do_normal) begin
       next_read_pointer = read_pointer[route] + {7'd0, advance};
       next_frac = sum[31:0];
-      next_mute = mute[route] == 4'd8 ? 4'd8 : mute[route] + 4'd1;
+      // m counts samples read, so a round with an advance of 0 adds nothing
+      next_mute = mute[route] + 4'(advance) > 4'd8 ? 4'd8 : mute[route] + 4'(advance);
     end else begin
       advance = 2'd0;
     end
@@ -561,6 +566,8 @@ module crx_model #(parameter int FARROW_ORDER = 2) (
       hold_count <= 3'd4;
       down_seen <= '0;
       reacquire <= '0;
+      off_seen <= '0;
+      filled <= '0;
       fault_pulse_early <= '0;
       fault_pulse <= '0;
       fault_pulse_previous <= '0;
@@ -629,6 +636,17 @@ module crx_model #(parameter int FARROW_ORDER = 2) (
         else if (busy && route == 3'(r)) down_seen[r] <= 1'b0;
         if (air_hold) reacquire[r] <= 1'b1;
         else if (busy && route == 3'(r)) reacquire[r] <= 1'b0;
+        if (!route_enable[r]) off_seen[r] <= 1'b1;
+        else if (busy && route == 3'(r)) off_seen[r] <= 1'b0;
+      end
+
+      // Words since the base. The base lands at the end of S + 1 of its
+      // slot, and the clear there wins over a count from the old base.
+      for (int r = 0; r < 8; r++) begin
+        logic [8:0] since_base;
+        since_base = w_now[r] - base[r];
+        if (stage1_valid && stage1_take_base && stage1_route == 3'(r)) filled[r] <= 1'b0;
+        else if (since_base[8]) filled[r] <= 1'b1;
       end
 
       // Slot S

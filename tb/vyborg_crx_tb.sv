@@ -349,6 +349,8 @@ module vyborg_crx_tb;
   // Link sources
   int     link_mode [2] = '{default: 0};
   bit     link_jitter [2] = '{default: 0};
+  bit     link_silent [2] = '{default: 0};
+  bit     period_silent [2] = '{default: 0};
   int     ramp_step = 64;
   int     link_cycle [2] = '{default: 0};
   int     word_slot [2][4] = '{default: '{default: 0}};
@@ -416,16 +418,21 @@ module vyborg_crx_tb;
 
   function automatic void drive_link(int link);
     int c = link_cycle[link];
+    // A silent sample period sends no valid word and takes no sample number,
+    // so the ramp resumes where it stopped and a sample number stays the
+    // index of its word in word_time.
     if (c == 0) begin
       choose_slots(link);
-      sample_count[link]++;
+      period_silent[link] = link_silent[link];
+      if (!period_silent[link])
+        sample_count[link]++;
     end
     src_valid[link] = 0;
     src_strobe[link] = 0;
     src_sid[link] = 2'($urandom);
     src_data[link] = $urandom;
     for (int s = 0; s < stream_count; s++)
-      if (word_slot[link][s] == c) begin
+      if (word_slot[link][s] == c && !period_silent[link]) begin
         src_valid[link] = 1;
         src_strobe[link] = (s == 0);
         src_sid[link] = 2'(s);
@@ -449,6 +456,7 @@ module vyborg_crx_tb;
   endfunction
 
   always @(negedge core_clk) if (compare_on) begin
+    check_parts();
     if (tdm_data !== m_tdm_data)       mismatch("tdm_data", "air_clk", tdm_data, m_tdm_data);
     if (tdm_sid !== m_tdm_sid)         mismatch("tdm_sid", "air_clk", 32'(tdm_sid), 32'(m_tdm_sid));
     if (tdm_valid !== m_tdm_valid)     mismatch("tdm_valid", "air_clk", 32'(tdm_valid), 32'(m_tdm_valid));
@@ -545,6 +553,7 @@ module vyborg_crx_tb;
   real    expected_shift [8] = '{default: 0.0};
   real    relock_shift [8] = '{default: 0.0};
   real    relock_max_us = 0.0;
+  real    relock_us_of [8] = '{default: 0.0};
   int     relock_count = 0;
   real    shift_max_samples = 0.0;
 
@@ -608,6 +617,136 @@ module vyborg_crx_tb;
     return found;
   endfunction
 
+  // Word checks
+  //
+  // These judge each composite word of the design alone, in the first
+  // core_clk cycle that it is out and before the compare looks at it. A
+  // word that breaks one of them is therefore reported as a failed check
+  // even when the compare stops the run on the same word.
+  bit     part_check_on [8] = '{default: 0};
+  string  part_check_name [8];
+  int     part_check_stream [8] = '{default: 0};
+  longint part_check_from [8] = '{default: 0};
+  bit     part_check_failed [8] = '{default: 0};
+  int     part_check_words [8] = '{default: 0};
+  bit     first_check_on [8] = '{default: 0};
+  string  first_check_name [8];
+  int     first_check_stream [8] = '{default: 0};
+  real    first_check_min [8] = '{default: 0.0};
+  bit     first_seen [8] = '{default: 0};
+  longint part_word_rise = 0;
+
+  // Position of a ramp part on stream, taken nearest to expected. Returns 0
+  // where the route reads within 32 samples of the ramp's wrap, by expected
+  // or by the part itself, because a window across the wrap interpolates to
+  // any value and a route can read some 25 samples off its delay while its
+  // loop unwinds.
+  function automatic bit locate_part(int stream, logic [15:0] part, real expected, output real position);
+    int  span = 65536 / ramp_step;
+    int  offset = (int'(part) - int'(ramp_value(stream, 0))) & 16'hFFFF;
+    real base_position = real'(offset) / ramp_step;
+    int  wrap_index = ((32768 - int'(signed'(ramp_value(stream, 0)))) & 16'hFFFF) / ramp_step;
+    int  distance [2];
+    position = base_position + span * $floor((expected - base_position) / span + 0.5);
+    distance[0] = int'($floor(expected + 0.5)) - wrap_index;
+    distance[1] = int'($floor(position + 0.5)) - wrap_index;
+    for (int i = 0; i < 2; i++) begin
+      distance[i] = ((distance[i] % span) + span) % span;
+      if (distance[i] < 32 || distance[i] > span - 32)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // True when samples first to last of stream are neither zero (a live zero
+  // reads as muted) nor at the ramp's wrap
+  function automatic bit ramp_clear(int stream, longint first, longint last);
+    for (longint n = first; n <= last; n++)
+      if (ramp_value(stream, n) == 0 || signed'(ramp_value(stream, n + 1)) < signed'(ramp_value(stream, n)))
+        return 0;
+    return 1;
+  endfunction
+
+  // Route r may show only samples of stream from sample number first on
+  task automatic part_check(int r, string name, int stream, longint first);
+    part_check_name[r] = name;
+    part_check_stream[r] = stream;
+    part_check_from[r] = first;
+    part_check_failed[r] = 0;
+    part_check_words[r] = 0;
+    part_check_on[r] = 1;
+  endtask
+
+  // The first nonzero part of route r must lie at sample position least or
+  // later on stream
+  task automatic first_check(int r, string name, int stream, real least);
+    first_check_name[r] = name;
+    first_check_stream[r] = stream;
+    first_check_min[r] = least;
+    first_seen[r] = 0;
+    first_check_on[r] = 1;
+  endtask
+
+  task automatic part_check_end(int r, string what);
+    part_check_on[r] = 0;
+    if (!part_check_failed[r])
+      check(part_check_name[r], part_check_words[r] > 0,
+            $sformatf("%0d outputs of route %0d %s, every one a sample of stream %0d from sample %0d on",
+                      part_check_words[r], r, what, part_check_stream[r], part_check_from[r]));
+  endtask
+
+  function automatic string part_source(int r, logic [15:0] part, real expected);
+    int link = r / 4;
+    string found = "";
+    for (int s = 0; s < stream_count; s++) begin
+      real position;
+      if (s == part_check_stream[r] || !locate_part(s, part, expected, position))
+        continue;
+      if (position >= 0 && position < real'(word_time[link][s].size()) && position > expected - 300)
+        found = $sformatf(", which is sample %0.2f of stream %0d", position, s);
+    end
+    return found;
+  endfunction
+
+  function automatic bit part_position(int r, int stream, logic [15:0] part, output real position,
+                                       output longint written, output real expected);
+    written = word_time[r / 4][stream].size();
+    expected = real'(written - 1) - real'(watch_delay[r] + 6);
+    return locate_part(stream, part, expected, position);
+  endfunction
+
+  function automatic void check_parts();
+    if (!tdm_valid || last_rise[2] == part_word_rise)
+      return;
+    part_word_rise = last_rise[2];
+    for (int half = 0; half < 2; half++) begin
+      int r = int'(tdm_sid) + 4 * half;
+      logic [15:0] part = half ? tdm_data[15:0] : tdm_data[31:16];
+      real position, expected;
+      longint written;
+      if (part == 0)
+        continue;
+      if (part_check_on[r] && part_position(r, part_check_stream[r], part, position, written, expected)) begin
+        part_check_words[r]++;
+        if (!part_check_failed[r]
+            && (position < real'(part_check_from[r]) - 0.02 || longint'($floor(position)) + 1 >= written)) begin
+          part_check_failed[r] = 1;
+          check(part_check_name[r], 0,
+                $sformatf("route %0d output 0x%04h at %s reads as sample %0.2f of stream %0d, outside samples %0d to %0d%s",
+                          r, part, ns_text(last_rise[2]), position, part_check_stream[r], part_check_from[r],
+                          written - 1, part_source(r, part, expected)));
+        end
+      end
+      if (first_check_on[r] && part_position(r, first_check_stream[r], part, position, written, expected)) begin
+        first_check_on[r] = 0;
+        first_seen[r] = 1;
+        check(first_check_name[r], position >= first_check_min[r] - 0.02,
+              $sformatf("first unmuted output of route %0d at %s is sample %0.2f of stream %0d, at least %0.2f expected",
+                        r, ns_text(last_rise[2]), position, first_check_stream[r], first_check_min[r]));
+      end
+    end
+  endfunction
+
   task automatic watch_frame();
     for (int r = 0; r < route_count; r++) begin
       logic [15:0] part;
@@ -647,6 +786,7 @@ module vyborg_crx_tb;
           fail($sformatf("route %0d relocked %0.2f us after the clock returned", r, relock_us));
         $display("route %0d relocked in %0.2f us, latency %0.3f air samples, %0.3f before the stop",
                  r, relock_us, latency, latency_before[r]);
+        relock_us_of[r] = relock_us;
         if (relock_us > relock_max_us)
           relock_max_us = relock_us;
         relock_stage[r] = 3;
@@ -994,12 +1134,19 @@ module vyborg_crx_tb;
   endtask
 
   // Ramp set-up: composite k carries route k in I and route k + 4 in Q
-  task automatic ramp_routes(int delays [8], int streams [8]);
+  task automatic ramp_routes(int delays [8], int streams [8], logic [7:0] heard = 8'hFF);
     for (int r = 0; r < route_count; r++)
       set_route(r, streams[r], delays[r]);
     for (int k = 0; k < composite_count; k++)
       for (int r = 0; r < route_count; r++)
-        write_ok(gain_address(k, r), (r % 4 == k) ? 32'h4000 : 32'h0, 0);
+        write_ok(gain_address(k, r), (r % 4 == k && heard[r]) ? 32'h4000 : 32'h0, 0);
+  endtask
+
+  // Gain 1.0 for the routes of mask into their composites
+  task automatic hear_routes(logic [7:0] mask);
+    for (int r = 0; r < route_count; r++)
+      if (mask[r])
+        write_ok(gain_address(r % 4, r), 32'h4000, 0);
   endtask
 
   task automatic wait_running(logic [7:0] mask, longint timeout, string what);
@@ -1122,14 +1269,21 @@ module vyborg_crx_tb;
   int     start_streams [8] = '{default: 0};
   longint start_timeout;
   string  start_what;
+  logic [7:0] start_heard = 8'hFF;
+  bit     start_quiet = 0;
   int     starts_made = 0;
   int     starts_served = 0;
 
-  task automatic start_ramp_routes(int delays [8], int streams [8], longint timeout, string what);
+  // Routes outside heard keep a gain of 0. With quiet, the others get
+  // theirs only once every route runs.
+  task automatic start_ramp_routes(int delays [8], int streams [8], longint timeout, string what,
+                                   logic [7:0] heard = 8'hFF, bit quiet = 0);
     start_delays = delays;
     start_streams = streams;
     start_timeout = timeout;
     start_what = what;
+    start_heard = heard;
+    start_quiet = quiet;
     starts_made++;
     wait (starts_served == starts_made);
   endtask
@@ -1139,12 +1293,21 @@ module vyborg_crx_tb;
     forever begin
       wait (starts_made > starts_served);
       clear_watch();
-      ramp_routes(start_delays, start_streams);
+      ramp_routes(start_delays, start_streams, start_quiet ? 8'h00 : start_heard);
       write_ok(A_CONTROL, 32'hFF, 0);
-      for (int r = 0; r < route_count; r++)
-        watch_route(r, start_streams[r], start_delays[r]);
+      if (!start_quiet)
+        for (int r = 0; r < route_count; r++)
+          if (start_heard[r])
+            watch_route(r, start_streams[r], start_delays[r]);
       wait_running(8'hFF, start_timeout, start_what);
-      wait_refs(8'hFF, 30 * US, start_what);
+      if (start_quiet) begin
+        wait_frames(16);
+        hear_routes(start_heard);
+        for (int r = 0; r < route_count; r++)
+          if (start_heard[r])
+            watch_route(r, start_streams[r], start_delays[r]);
+      end
+      wait_refs(start_heard, 30 * US, start_what);
       starts_served++;
     end
   end
@@ -1429,7 +1592,11 @@ module vyborg_crx_tb;
              what, reads, real'(fall_time[0]) / NS, real'(fall_time[1]) / NS, real'(fall_time[2]) / NS);
   endtask
 
-  // New stream ID while a link is lost
+  function automatic string clock_name(int clock);
+    return clock == 0 ? "fha_clk" : clock == 1 ? "fhb_clk" : "air_clk";
+  endfunction
+
+  // New stream ID while a link or air_clk is lost
   int sid_link;
   int sid_route;
   int sid_stream;
@@ -1457,7 +1624,7 @@ module vyborg_crx_tb;
     write_ok(A_CONTROL, 32'hFF, 0);
     sid_in_stop = clock_stopped[link];
     relock_stream[r] = stream;
-    $display("route %0d moved to stream %0d while %s was stopped", r, stream, link ? "fhb_clk" : "fha_clk");
+    $display("route %0d moved to stream %0d while %s was stopped", r, stream, clock_name(link));
   endtask
 
   task automatic test_reset();
@@ -1993,6 +2160,329 @@ module vyborg_crx_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // The three runs below hear only the routes that they judge. Every other
+  // route, and each of these until its start in the case under test, has a
+  // gain of 0, so that a start of theirs cannot change an output.
+
+  // STATUS read a fixed time after air_clk returns
+  logic [31:0] probe_status = 0;
+  longint      probe_delay = 0;
+  int          probes_asked = 0;
+  int          probes_read = 0;
+
+  initial begin : status_probe_service
+    forever begin
+      wait (probes_asked > probes_read);
+      wait (clock_stopped[2] && !clock_hold[2]);
+      wait_until(clock_resume[2] + probe_delay);
+      read_ok(A_STATUS, probe_status);
+      probes_read++;
+    end
+  end
+
+  // Words of stream sent on link before time t
+  function automatic longint words_before(int link, int stream, longint t);
+    longint count = word_time[link][stream].size();
+    while (count > 0 && word_time[link][stream][count - 1] >= t)
+      count--;
+    return count;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Route disabled and moved to another stream while air_clk is stopped
+
+  task automatic test_air_reconfig();
+    int delays [8] = '{24, 164, 64, 100, 40, 128, 8, 200};
+    int streams [8] = '{0, 2, 1, 3, 0, 1, 2, 3};
+    link_mode[0] = MODE_RAMP;
+    link_mode[1] = MODE_RAMP;
+    start_ramp_routes(delays, streams, 20 * US, "air_reconfig start", 8'h02, 1);
+
+    // Route 1 is disabled, given stream 3 and enabled again once air_clk is
+    // declared lost, so no slot runs between the two CONTROL writes
+    sid_link = 2;
+    sid_route = 1;
+    sid_stream = 3;
+    sid_in_stop = 0;
+    sid_changes_made++;
+    fork
+      begin
+        wait (sid_changes_served == sid_changes_made);
+        part_check(1, "air_reconfig_stream", 3, word_time[0][3].size());
+      end
+    join_none
+    probe_delay = 2200 * NS;
+    probes_asked++;
+    restart_event(2, longint'($urandom_range(1000, 1500)) * NS + $urandom_range(0, 999999), $urandom_range(0, 3),
+                  "air_clk stopped, route 1 moved to stream 3");
+    wait (probes_read == probes_asked);
+    wait_frames(16);
+    part_check_end(1, "after its enable");
+
+    check("air_reconfig_in_stop", sid_in_stop,
+          "CONTROL bit 1 cleared, ROUTE 1 set to SID 3 and the bit set again while air_clk was declared lost");
+    check("air_reconfig_sid", watch_stream[1] == 3 && have_ref[1],
+          $sformatf("route 1 follows stream 3 at a steady latency of %0.3f air samples (DELAY 164)", latency_ref[1]));
+    check("air_reconfig_wait", relock_us_of[1] >= 164.0 * real'(AIR_SAMPLE) / real'(US),
+          $sformatf("route 1 unmuted %0.2f us after air_clk returned, no earlier than 164 new samples (%0.2f us)",
+                    relock_us_of[1], 164.0 * real'(AIR_SAMPLE) / real'(US)));
+    check("air_reconfig_others", probe_status[7:0] == 8'hFD,
+          $sformatf("STATUS 0x%08h 2.2 us after air_clk returned: every route but route 1 restarted at once",
+                    probe_status));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // DELAY raised after a new base, then an air stop
+
+  task automatic test_raised_delay();
+    int delays [8] = '{40, 100, 8, 240, 16, 24, 8, 40};
+    int streams [8] = '{0, 1, 1, 3, 0, 1, 3, 2};
+    longint route_3_first;
+    longint route_3_words;
+    longint move_first = 0;
+    real step;
+    link_mode[0] = MODE_RAMP;
+    link_mode[1] = MODE_RAMP;
+    route_3_first = word_time[0][3].size();
+    start_ramp_routes(delays, streams, 25 * US, "raised_delay start", 8'h08, 1);
+
+    // Route 3 runs on at DELAY 240 from its first start. At the air stop
+    // below it is 530 to 740 words past its base, where (w - base) mod 512
+    // is under 240, so only filled lets it restart at once.
+    while (word_time[0][3].size() - route_3_first < 470)
+      @(negedge core_clk);
+
+    // Input A: route 2 moved from stream 1 to stream 0. Input B: fhb_clk
+    // stopped and returned, which gives routes 4 to 7 a new base. Routes 2
+    // and 6 read near sample 500 after the air stop, where the ramp of
+    // stream 2 wraps, so they use streams 0 and 3. A sample of stream 1 reads
+    // as one of stream 0 256 samples away.
+    fork
+      begin
+        write_ok(A_CONTROL, 32'hFB, 0);
+        set_route(2, 0, 8);
+        #(150 * NS);
+        move_first = word_time[0][0].size();
+        write_ok(A_CONTROL, 32'hFF, 0);
+      end
+      begin
+        restart_event(1, longint'($urandom_range(500, 1500)) * NS + $urandom_range(0, 999999), -1,
+                      "fhb_clk stopped before DELAY is raised");
+      end
+    join
+    wait_running(8'h44, 10 * US, "routes 2 and 6 on their new bases");
+    wait_frames(16);
+
+    // DELAY 240 on both, far fewer than 240 words after their bases
+    set_route(2, 0, 240);
+    set_route(6, 3, 240);
+    hear_routes(8'h44);
+    part_check(2, "raised_delay_sid_move", 0, move_first);
+    part_check(6, "raised_delay_link_return", 3, post_index[1][3]);
+    probe_delay = 2200 * NS;
+    probes_asked++;
+    restart_event(2, longint'($urandom_range(400, 900)) * NS + $urandom_range(0, 999999), $urandom_range(0, 3),
+                  "air_clk stopped after DELAY 240 was written");
+    route_3_words = words_before(0, 3, clock_resume[2] + 1100 * NS) - route_3_first;
+    wait (probes_read == probes_asked);
+    wait_running(8'h44, 20 * US, "routes 2 and 6 at DELAY 240");
+    watch_route(2, 0, 240);
+    watch_route(6, 3, 240);
+    wait_refs(8'h4C, 30 * US, "routes 2 and 6 at DELAY 240");
+    part_check_end(2, "after DELAY 240 was written");
+    part_check_end(6, "after DELAY 240 was written");
+
+    check("raised_delay_waiting", probe_status[7:0] == 8'hBB,
+          $sformatf("STATUS 0x%08h 2.2 us after air_clk returned: routes 2 and 6 wait muted, the others run",
+                    probe_status));
+    // Route r samples the writer r core cycles after route 0
+    step = 1.0 / 8.6575;
+    check("raised_delay_latency",
+          latency_ref[2] - latency_ref[3] > step - 0.1 && latency_ref[2] - latency_ref[3] < step + 0.1
+          && latency_ref[6] - latency_ref[3] > -3.0 * step - 0.1 && latency_ref[6] - latency_ref[3] < -3.0 * step + 0.1,
+          $sformatf("routes 2, 3 and 6 at DELAY 240: latency %0.3f, %0.3f and %0.3f air samples", latency_ref[2],
+                    latency_ref[3], latency_ref[6]));
+    check("raised_delay_filled", route_3_words >= 530 && route_3_words <= 740 && relock_us_of[3] <= 2.5,
+          $sformatf("route 3 at DELAY 240 restarted about %0d words past its base and unmuted %0.2f us after air_clk returned",
+                    route_3_words, relock_us_of[3]));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Start with a wound-up loop
+
+  function automatic logic [8:0] route_read_pointer(int r);
+    logic [35:0] position = m_route_position[36 * r +: 36];
+    return position[35:27];
+  endfunction
+
+  // Advances of routes 0 to 3 while muted after the next air stop, from
+  // the model's read pointers
+  int mute_twos [4] = '{default: 0};
+  bit mute_from_seven [4] = '{default: 0};
+  int mute_watches_asked = 0;
+  int mute_watches_done = 0;
+
+  initial begin : mute_watch_service
+    forever begin
+      int count [4];
+      logic [8:0] pointer [4];
+      logic [8:0] now;
+      int step;
+      bit started [4];
+      bit done [4];
+      wait (mute_watches_asked > mute_watches_done);
+      wait (clock_stopped[2]);
+      for (int r = 0; r < 4; r++) begin
+        started[r] = 0;
+        done[r] = 0;
+        mute_twos[r] = 0;
+        mute_from_seven[r] = 0;
+      end
+      while (!(done[0] && done[1] && done[2] && done[3])) begin
+        @(negedge core_clk);
+        for (int r = 0; r < 4; r++) begin
+          now = route_read_pointer(r);
+          if (!started[r]) begin
+            started[r] = !m_route_running[r];
+            pointer[r] = now;
+            count[r] = 0;
+          end else if (!done[r]) begin
+            if (now != pointer[r]) begin
+              step = int'(9'(now - pointer[r]));
+              if (step == 2)
+                mute_twos[r]++;
+              if (count[r] == 7 && step == 2)
+                mute_from_seven[r] = 1;
+              count[r] = (count[r] + step > 8) ? 8 : count[r] + step;
+              pointer[r] = now;
+            end
+            done[r] = m_route_running[r];
+          end
+        end
+      end
+      mute_watches_done++;
+    end
+  end
+
+  task automatic test_wound_up();
+    int delays [8] = '{140, 140, 140, 140, 16, 40, 64, 100};
+    int streams [8] = '{0, 1, 2, 3, 0, 1, 2, 3};
+    longint silence, first_sample, limit;
+    longint zero_rounds [4];
+    int least_zeros = 1000;
+    int least_twos = 1000;
+    string from_seven = "";
+    real latency_old [4];
+    real shift, largest_shift = 0.0;
+    logic [31:0] data;
+    link_mode[0] = MODE_RAMP;
+    link_mode[1] = MODE_RAMP;
+    start_ramp_routes(delays, streams, 15 * US, "wound_up start", 8'hFF, 1);
+    write_ok(A_EVENT, 32'hFFFF_FFFF, 0);
+    for (int r = 0; r < 4; r++)
+      latency_old[r] = latency_ref[r];
+
+    // No valid word on link A while fha_clk runs. The fill falls, so the
+    // error stays negative and integ and freq reach -2^31 after about 7 us.
+    // At DELAY 140 the fill stays above 4 for the 13 us, so no fill fault
+    // restarts a route. The silence starts where the samples that the
+    // restarts after it read first are clear of every stream's wrap and
+    // zero, with the margin of the word checks.
+    while (!(ramp_clear(0, sample_count[0] - 40, sample_count[0] + 60)
+             && ramp_clear(1, sample_count[0] - 40, sample_count[0] + 60)
+             && ramp_clear(2, sample_count[0] - 40, sample_count[0] + 60)
+             && ramp_clear(3, sample_count[0] - 40, sample_count[0] + 60)))
+      @(negedge core_clk);
+    for (int r = 0; r < 4; r++)
+      watch_on[r] = 0;
+    link_silent[0] = 1;
+    silence = longint'($urandom_range(9000, 13000)) * NS;
+    #(silence);
+
+    // fha_clk stopped and returned while still silent, so each route
+    // settles and takes its base before the link stores a word, and starts
+    // with integ and freq kept
+    lost_seen[0] = 0;
+    stop_clock(0, longint'($urandom_range(500, 1000)) * NS + $urandom_range(0, 999999));
+    wait_until(clock_resume[0] + 2 * US);
+    if (!lost_seen[0])
+      fail("wound_up: the fha_clk stop was never declared a loss");
+    first_sample = sample_count[0];
+    $display("wound_up: link A silent for %0.3f us, fha_clk back at %s, first sample after the silence %0d",
+             real'(silence) / US, ns_text(clock_resume[0]), first_sample);
+
+    // A start reads from w - 139 with w at least 140 past a base of 0, so
+    // eight samples read put the first unmuted output at least 7 samples
+    // past the first stored one
+    for (int r = 0; r < 4; r++) begin
+      zero_rounds[r] = advance0(r);
+      part_check(r, $sformatf("wound_up_stream_%0d", r), r, first_sample);
+      first_check(r, $sformatf("wound_up_first_read_%0d", r), r, real'(first_sample + 7));
+    end
+    link_silent[0] = 0;
+    limit = $time + 20 * US;
+    while (!(first_seen[0] && first_seen[1] && first_seen[2] && first_seen[3])) begin
+      @(negedge core_clk);
+      if ($time > limit)
+        fail("wound_up: routes 0 to 3 did not unmute within 20 us of the silence's end");
+    end
+    for (int r = 0; r < 4; r++) begin
+      zero_rounds[r] = advance0(r) - zero_rounds[r];
+      if (zero_rounds[r] < least_zeros)
+        least_zeros = int'(zero_rounds[r]);
+    end
+    check("wound_up_half_speed", least_zeros >= 4,
+          $sformatf("each of routes 0 to 3 read nothing in at least %0d rounds between its start and its first unmuted output",
+                    least_zeros));
+
+    // The other way round. While the fill is still some 20 samples over
+    // DELAY, KI_SHIFT 8 drives integ to +2^31 within a few rounds, and an
+    // air stop then restarts routes 0 to 3 reading about 1.5 samples a
+    // round, so that the mute count takes advances of 2. A route whose first
+    // round reads one sample reaches 7 and then takes 2. LOOP holds for
+    // routes 4 to 7 too, whose loops KI_SHIFT 8 disturbs only slightly.
+    wait_frames(80);
+    write_ok(A_LOOP, 32'h0000_0806, 0);
+    wait_frames(16);
+    write_ok(A_LOOP, 32'h0000_0D06, 0);
+    mute_watches_asked++;
+    restart_event(2, longint'($urandom_range(400, 900)) * NS + $urandom_range(0, 999999), $urandom_range(0, 3),
+                  "air_clk stopped with the integrators of routes 0 to 3 at +2^31");
+    wait (mute_watches_done == mute_watches_asked);
+    for (int r = 0; r < 4; r++) begin
+      if (mute_twos[r] < least_twos)
+        least_twos = mute_twos[r];
+      if (mute_from_seven[r])
+        from_seven = {from_seven, $sformatf(" %0d", r)};
+    end
+    $display("wound_up: mute count from 7 to 8 by an advance of 2 on routes%s", from_seven == "" ? " none" : from_seven);
+    check("wound_up_fast_start", least_twos >= 1,
+          $sformatf("each of routes 0 to 3 read two samples in at least %0d of its muted rounds after the air stop",
+                    least_twos));
+
+    // The loops unwind again
+    wait_frames(700);
+    for (int r = 0; r < 4; r++)
+      watch_route(r, r, 140);
+    wait_refs(8'h0F, 40 * US, "wound_up unwound");
+    for (int r = 0; r < 4; r++) begin
+      part_check_end(r, "after the silence");
+      shift = latency_ref[r] - latency_old[r];
+      if (shift < 0.0)
+        shift = -shift;
+      if (shift > largest_shift)
+        largest_shift = shift;
+    end
+    check("wound_up_latency", largest_shift < 1.0,
+          $sformatf("routes 0 to 3 settled within %0.3f air samples of their latency before the silence", largest_shift));
+    read_ok(A_EVENT, data);
+    check("wound_up_no_fault", data[15:8] == 8'h00,
+          $sformatf("EVENT 0x%08h, no ROUTE_FAULT: every fill stayed within 4 to 252", data));
+    check("wound_up_other_link", watched_mask() == 8'hFF,
+          "routes 4 to 7 kept their latency within 0.5 air samples throughout");
+  endtask
+
+  //--------------------------------------------------------------------------
 
   initial begin : watchdog
     string name;
@@ -2065,6 +2555,30 @@ module vyborg_crx_tb;
     end
   end
 
+  initial begin : air_reconfig_test
+    wait (test_started);
+    if (test_name == "air_reconfig") begin
+      test_air_reconfig();
+      test_finished = 1;
+    end
+  end
+
+  initial begin : raised_delay_test
+    wait (test_started);
+    if (test_name == "raised_delay") begin
+      test_raised_delay();
+      test_finished = 1;
+    end
+  end
+
+  initial begin : wound_up_test
+    wait (test_started);
+    if (test_name == "wound_up") begin
+      test_wound_up();
+      test_finished = 1;
+    end
+  end
+
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2106,7 +2620,8 @@ module vyborg_crx_tb;
     reset_pulses++;
     first_access_after_reset("power-on reset");
 
-    if (!(test_name inside {"workload", "restart", "track", "reset", "regs", "review", "scan_clock"}))
+    if (!(test_name inside {"workload", "restart", "track", "reset", "regs", "review", "scan_clock",
+                            "air_reconfig", "raised_delay", "wound_up"}))
       fail({"unknown test ", test_name});
     test_started = 1;
     wait (test_finished);
