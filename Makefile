@@ -32,6 +32,18 @@ check-clocks:
 	done; \
 	exit $$status
 
+# Pin tolerance between core_clk and cfg_clk at both corners, on the final
+# layout with the views' parasitics
+CLOCK_PAIR_ODB ?= build/flow-route/results/ihp-sg13g2/vyborg_crx/eco/6_final.odb
+.PHONY: check-clock-pair
+check-clock-pair:
+	@status=0; \
+	for corner in slow fast; do \
+		CHECK_CORNER=$$corner CHECK_ODB=$(CLOCK_PAIR_ODB) CHECK_SPEF=build/views/vyborg_crx_$$corner.spef \
+			openroad -exit -threads $(NUM_CORES) flow/checks/check_clock_pair.tcl || status=1; \
+	done; \
+	exit $$status
+
 # Read registers within 50 um of their SRAM pins
 READ_REGISTERS_ODB ?= build/flow-route/results/ihp-sg13g2/vyborg_crx/eco/6_final.odb
 .PHONY: check-read-registers
@@ -75,12 +87,13 @@ power-sources: $(FINAL_STAGE)
 # simulation also runs on the stitched placement, before the tree.
 own-checks:
 	@mkdir -p $(OWN_CHECKS)
-	@for check in floorplan read-registers clocks xcheck scan capture-place capture-final; do \
+	@for check in floorplan read-registers clocks clock-pair xcheck scan capture-place capture-final; do \
 		case $$check in \
 		floorplan) $(MAKE) --no-print-directory check-floorplan FLOW_WORK=build/flow-route ;; \
 		read-registers) $(MAKE) --no-print-directory check-read-registers READ_REGISTERS_ODB=$(FINAL)/6_final.odb ;; \
 		clocks) $(MAKE) --no-print-directory check-clocks CHECK_CLOCKS_ODB=$(FINAL)/6_final.odb \
 			CHECK_SPEF=$(FINAL)/6_final.spef ;; \
+		clock-pair) $(MAKE) --no-print-directory check-clock-pair CLOCK_PAIR_ODB=$(FINAL)/6_final.odb ;; \
 		xcheck) bash tests/xcheck/run.sh $(FINAL)/6_final.v build/xcheck-final ;; \
 		scan) tests/scan/run_flush.sh $(FINAL)/6_final.odb $(FINAL_REPORTS)/scan_chains.rpt build/scan-final ;; \
 		capture-place) tests/capture/run_capture.sh $(ROUTE_RESULTS)/3_3_place_gp.odb \
