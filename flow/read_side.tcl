@@ -137,20 +137,20 @@ proc member_area {members} {
     return $area
 }
 
-proc region_width {members band} {
+proc region_width {members band {density ""}} {
+    if {$density eq ""} { set density $::region_density }
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign $band band_y0 band_y1
-    return [expr {[member_area $members] / $::region_density / (($band_y1 - $band_y0) / double($dbu))}]
+    return [expr {[member_area $members] / $density / (($band_y1 - $band_y0) / double($dbu))}]
 }
 
-# Region of members over a band's height, from x0 (um), on the site grid and
-# whole rows
-proc hold_in_region {name members band x0} {
+# Region of members over a band's height, from x0 to x1 (um), on the site grid
+# and whole rows
+proc hold_in_region {name members band x0 x1} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set area [member_area $members]
     lassign $band band_y0 band_y1
-    set x1 [expr {$x0 + [region_width $members $band]}]
 
     set row [lindex [$block getRows] 0]
     set site_width [[$row getSite] getWidth]
@@ -177,9 +177,29 @@ proc hold_in_region {name members band x0} {
 set loop [region_members {^u_rate_loop/|^u_route_fifo_\d/u_sync_write/|^u_route_fifo_\d/[^/]+$}]
 set loop_width [region_width $loop [dict get $bands a]]
 set loop_x0 [expr {max([[$block getCoreArea] xMin] / double($dbu), 540.0 - $loop_width / 2)}]
-hold_in_region loop $loop [dict get $bands a] $loop_x0
+
+# Slot pipeline
+# Cycle S + 1 runs from the selected route's registers (s1_*) through the
+# phase add and the state rules to the eight routes' phase and state registers.
+# Spread over the loop's 950 um, the carry reached the rd registers 4.8 ns late
+# (placement, before repair). The s1_* registers, the write counts with their
+# elapsed counts and the route flags, which feed them, get a region of their
+# own at the loop's centre, inside the loop's, and the logic of cycle S + 1
+# follows them there. The registers fill 15% of it (400 um wide). Narrower
+# regions packed the loop's logic over 80% and left the loop or the Farrow
+# further from timing in trial placements (runs/route-state-1.rst).
+set slot_pattern {^u_rate_loop/(s1_|write_count|elapsed_next|count_parity|down_seen|reacquire|off_seen|filled)}
+set slot [region_members $slot_pattern]
+set loop [lmap inst $loop {if {[regexp $slot_pattern [$inst getName]]} continue; set inst}]
+set slot_width [region_width $slot [dict get $bands a] 0.15]
+hold_in_region loop $loop [dict get $bands a] $loop_x0 [expr {$loop_x0 + $loop_width}]
+hold_in_region slot $slot [dict get $bands a] [expr {540.0 - $slot_width / 2}] [expr {540.0 + $slot_width / 2}]
 
 set history_b [region_members {^u_history_b/}]
 set history_width [region_width $history_b [dict get $bands b]]
-hold_in_region history_b $history_b [dict get $bands b] [expr {867.0 - $history_width / 2}]
-hold_in_region history_a [region_members {^u_history_a/}] [dict get $bands b] [expr {867.0 + $history_width / 2}]
+set history_x0 [expr {867.0 - $history_width / 2}]
+hold_in_region history_b $history_b [dict get $bands b] $history_x0 [expr {$history_x0 + $history_width}]
+set history_a [region_members {^u_history_a/}]
+set history_x0 [expr {867.0 + $history_width / 2}]
+hold_in_region history_a $history_a [dict get $bands b] $history_x0 \
+    [expr {$history_x0 + [region_width $history_a [dict get $bands b]]}]
