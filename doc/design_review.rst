@@ -19,7 +19,8 @@ specification, RTL and model, and the read-registers-1 record.
 Rows 36 to 39 are faults of the route state rules and of the constraints
 between core_clk and cfg_clk found after release 1.1, and rows 40 to 42 come
 from a review of their fix, made from the requirements, the plan, the
-specification and the RTL before and after the change.
+specification and the RTL before and after the change. Row 43 comes from the
+placement runs of that change.
 
 .. list-table::
    :header-rows: 1
@@ -437,3 +438,14 @@ specification and the RTL before and after the change.
      - The specification says that every flag is set and cleared at the end
        of a cycle and read as it stands in cycle S.
      - the model compare in every bench run
+   * - 43
+     - The slot region at the loop's centre holds the cycle S + 1 logic as
+       well as its registers, so it reads 66.2% of its rows in cells before
+       the tree (trial placement), over the 60% that regions are held to.
+       Narrower, it read 80.6% and 104.6%.
+     - minor
+     - The slot region lies inside the loop region, which holds it at 58.6%.
+       The floorplan check reports the slot region's density and holds the
+       loop region to the limit. Global route's overflow and the routing
+       results judge the centre's congestion.
+     - floorplan check; global route overflow (runs/route-state-1.rst)

@@ -844,9 +844,21 @@ width puts its members at 55% of its rows:
 .. code-block:: text
 
    members at the floorplan  = loop + synchronizers + Gray logic
-                             = 6,285 cells, 154,837 um2
-   width                     = 154,837 / 0.55 / 298.7 um = 937 um
-   region                    = x 71.5 to 1,008.5 um, y 748.4 to 1,047.1 um
+                             = 6,517 cells, 158,129 um2
+   width                     = 158,129 / 0.55 / 298.7 um = 962 um
+   region                    = x 61.9 to 1,018.1 um, y 748.4 to 1,047.1 um
+
+Inside it a second region holds the loop's slot pipeline at its centre: the
+registers of the selected route (s1_*), the registered write counts with their
+elapsed counts, and the route flags. Cycle S + 1 runs from these registers
+through the phase add and the state rules to the eight routes' phase and state
+registers, and the logic of the cycle follows its registers. Without it the
+placer spread that cone over the whole region, and the carry reached the rd
+registers 4.8 ns late after the route state change. The 283 registers
+(17,972 um2) fill 15% of the slot region, x 340.8 to 739.2 um, and the logic
+that gathers there brings it to about 66%. The loop region around it stays
+under 60%, and the floorplan check holds the loop region to the limit
+(design review, row 43).
 
 The two histories are held as well, side by side in band B, where release
 1.1's placer had put them. Beside the loop's region a free history of band A
