@@ -72,7 +72,8 @@ block watches them, and the monitors themselves run on core_clk. If the chip
 has to stop them, it holds rst_n low from before the stop until both run
 again, and then configures the block again, because rst_n clears the register
 file. cfg_clk must come from the same source as core_clk at half its rate,
-with rising edges aligned.
+with rising edges aligned at the block's pins within 0.3 ns either way (see
+Clock insertion and skew).
 
 Pins
 ----
@@ -231,6 +232,20 @@ deframer, the converter interface and the control fabric are balanced against
 that arrival. The Liberty models from ``make views`` are written with the
 propagated tree and carry each clock pin's insertion as min_clock_tree_path and
 max_clock_tree_path arcs, so the chip top must not add it again.
+
+The block has timed paths between core_clk and cfg_clk in both directions:
+the rate loop's settings and the crossbar gains into core_clk, and the
+events, loss counts, status and read data into cfg_clk. The timing models
+have no internal paths, so the chip top cannot time these itself. The block
+is therefore signed off for a difference of up to 0.3 ns between the rising
+edges of core_clk and cfg_clk at its pins, in either order and at both
+corners. The functional constraints add 0.3 ns to the setup and hold
+uncertainty of every path between the two clocks, the flow repairs them for
+it, and the boundary constraints carry the same set_clock_uncertainty lines.
+The chip top must build its two clock nets so that the pins stay within that
+tolerance. Our check of the pin tolerance (flow/checks/check_clock_pair.tcl,
+in `make own-checks`) reads the worst slack of these paths at each corner on
+the final layout and fails if either direction keeps less than 0.3 ns.
 
 Scan
 ----
