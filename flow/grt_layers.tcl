@@ -7,7 +7,11 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 
 # Metal2 and Metal3 carry the cell pin access and the SRAM pins, so they are derated
-# most. The router reads these here, ahead of its first pass.
+# most. The router reads these here, ahead of its first pass. The rate loop's
+# slot region packs its cycle's wiring at the loop's centre, and with 0.5 on
+# Metal3 and 0.15 on Metal5 global route ended with 25 overflows there, one
+# track each, where the loop's traffic crosses a supply stripe's via stacks
+# (runs/route-state-1.rst).
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
