@@ -113,3 +113,33 @@ stays under. The floorplan check now reports the slot region's density and
 holds the loop region to the limit (design review, row 43).
 
 The release run's placement equals the 15% trial's, figure for figure.
+
+Third layout: global route overflow at the slot region's edge
+-------------------------------------------------------------
+
+The third try (`make signoff` on a clean clone of 24ec552, 14 threads) placed
+as the 15% trial did and came through the tree stage at -0.346 ns (crossbar,
+Farrow -0.149, loop +0.066), with core_clk skew 0.473 ns, insertion at most
+1.968 ns and a worst clock pin slew of 0.119 ns. Global route then ran its
+overflow iterations for 41 minutes and stopped:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          202582         96632           47.70%             0 /  1 /  1
+   Metal3          352575        202906           57.55%             1 /  0 /  5
+   Metal4          496756         89234           17.96%             0 /  0 /  0
+   Metal5          605520        173657           28.68%             1 /  0 / 19
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Every overflow is one track, and every one lies in the column x = 734.4 to
+741.6 um between y = 748 and 1,001 um, in band A at the slot region's east
+edge (739.2 um), where the VDD stripe at x = 736.6 um stands with its via
+stacks from Metal1 to TopMetal1. The congested edges carry the loop's own
+nets (write counts, base and frac values, scan enables, resets and the route
+groups' gated clocks). Metal3 is now derated 0.45 and Metal4 and Metal5 0.1,
+in place of 0.5 and 0.15 (flow/grt_layers.tcl).
+
+Two more slot widths were started beside it as a fallback and stopped once
+the derating was chosen: 10% reached the tree at -1.542 ns, and 8% placed at
+-2.528 ns.
