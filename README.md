@@ -27,7 +27,8 @@ check, the scan flush, and the scan capture simulation on the stitched
 placement and on the final netlist. `signoff run --release` on the same build
 also gave SIGNOFF PASS. Release 1.1 adds the scan capture mode to release 1.0
 (commit 703a4cb, the previous release) and changes neither the RTL nor the
-layout. The RTL is frozen at commit c003436 (doc/plan.rst, RTL freeze).
+layout. The RTL was frozen at commit c003436, and the changes since are
+listed with their reasons in doc/plan.rst (RTL freeze).
 
 Since release 1.1 the flow places the read side differently (doc/plan.rst,
 Read side): the read registers are fixed beside their SRAM pins, and the rate
@@ -209,7 +210,8 @@ holds the committed LEF and Liberty to the fresh ones, and then the project's
 own checks on the final layout (`make own-checks`): the floorplan and scan
 chain check, the read register distance (`make check-read-registers`),
 skew, insertion delay and reset release spread in the three modes (`make
-check-clocks`), the four-state reset simulation of the final
+check-clocks`), the core_clk and cfg_clk pin tolerance at both corners
+(`make check-clock-pair`), the four-state reset simulation of the final
 netlist (`make xcheck`), the scan flush through every chain (`make
 scan-flush`) and the scan capture simulation on the stitched placement and the
 final netlist (`make scan-capture`).
