@@ -193,8 +193,9 @@ It runs `signoff run signoff/vyborg_crx.toml --only lock,design,bench,mutants,co
 then synthesis, floorplan, scan stitching and global placement, the floorplan
 and scan chain check and `signoff run --early` on the placed database (17
 minutes on 3 threads for 6e8adef, whose flow through placement equals release
-1.1's, and 26 minutes on 2 threads for fe0c469, with the read side placement,
-beside a 14-thread routing run). Single stages are `make synth`,
+1.1's, and 13 minutes 20 seconds on 2 threads for 6695b60, with the read side
+and slot region placement, beside a 14-thread routing run, run by `.ci/run`
+with an empty environment). Single stages are `make synth`,
 `make floorplan`, `make place`, `make check-floorplan`, `make early` and
 `make function`.
 
