@@ -15,3 +15,18 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
+
+# Clock nets without non-default rules
+# With the tree's double-spacing rules kept, the repair's incremental global
+# route stopped on a clock root net ([ERROR GRT-0183] Net clknet_0_clk_fha:
+# heap underflow during 3D maze routing), and the first pass had already
+# dropped the rule on nine congested clock nets. The clock nets are routed on
+# the default rule instead.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "Non-default rules taken off $ndr_nets nets"
