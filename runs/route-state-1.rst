@@ -143,3 +143,15 @@ in place of 0.5 and 0.15 (flow/grt_layers.tcl).
 Two more slot widths were started beside it as a fallback and stopped once
 the derating was chosen: 10% reached the tree at -1.542 ns, and 8% placed at
 -2.528 ns.
+
+With that derating the next global route (6695b60) cleared its overflow, and
+its setup repair reached -0.693 ns before it stopped on a clock net:
+
+.. code-block:: text
+
+     320* | 8 | 136 | 92 | 0 | 74 | +0.1% | -0.695 | -267.3 | -118.4 | 1103 | u_rate_loop/s2_error\[24\]$_DFF_P_/D
+   [ERROR GRT-0183] Net clknet_0_clk_fha: heap underflow during 3D maze routing.
+
+The first pass had already dropped the tree's double-spacing rule on nine
+congested clock nets (GRT-0273). Every net is now routed on the default rule
+(flow/grt_layers.tcl), and global route starts again from the same tree.
