@@ -155,3 +155,68 @@ its setup repair reached -0.693 ns before it stopped on a clock net:
 The first pass had already dropped the tree's double-spacing rule on nine
 congested clock nets (GRT-0273). Every net is now routed on the default rule
 (flow/grt_layers.tcl), and global route starts again from the same tree.
+
+Fourth global route: congestion after the second repair
+-------------------------------------------------------
+
+With the rules taken off (c5408ba) global route had no overflow (30.65% of
+the derated capacity in use), and its first setup repair went from -2.387 ns
+(u_rate_loop/rd_addr[6]) to -0.622 ns (crossbar). After the antenna repair,
+the stage's second repair on the final global route started at -2.652 ns on
+u_rate_loop/g_route[1].rd[6], a loop net that the incremental route had sent a
+long way round, ended at -0.865 ns on the same endpoint, and the incremental
+route that followed stopped:
+
+.. code-block:: text
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+That is where this record ends. No layout of the changed RTL has been routed,
+so nothing of it has been through sign-off, and release 1.1 stays the current
+release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - placement (ns)
+     - after the tree (ns)
+     - global route (ns)
+     - stopped by
+   * - read side flow, release 1.1's RTL (pass 4b)
+     - -1.293
+     - -0.173
+     - -0.454
+     - (routed, -0.020 after the ECO)
+   * - first try, a8d0c5a
+     - -1.888
+     - stopped at -0.882
+     - not run
+     - the tree stage's repair stalling on the carry
+   * - second try, 02e0887
+     - -5.002
+     - not run
+     - not run
+     - the loop spread over its region
+   * - release run, slot region at 15%
+     - -0.783
+     - -0.346
+     - -0.865 after the second repair
+     - overflow, then GRT-0183, then GRT-0232
+
+What the release run shows is that the slot region brings the loop's cycle
+together at placement and through the tree (loop +0.066 ns after the tree),
+but at global route the rd registers of the eight route groups, which stay
+spread over the loop region, and the nets that the router sends round the
+slot region's crowded edge take the loop back to -0.865 ns. The route groups'
+phase and state registers were meant to join the slot region, but the first
+pattern missed them (escaped brackets) and the later ones left them out to
+keep the placement that was measured.
+
+Not run: detailed routing, the ECO, sign-off, the views, the own checks on a
+layout (the pin tolerance check, the clock check with the narrowed reset
+spread, the read register check), gatesim and the restart test on a netlist
+of the changed RTL. The bench, coverage and mutants ran on the RTL, and CI
+(`.ci/run`, 13 minutes 20 seconds on 2 threads at 6695b60) passed,
+including the floorplan check and `signoff run --early` on the placed
+database with the new constraints.

@@ -81,6 +81,21 @@ cts-18 (read-side-1)         clock tree          -0.173    -0.17     0.093      
 grt-15 (read-side-1)         global route        -0.454    -1.77     0.118      0         not run    1,107,691
 signoff-8 (read-side-1)      ECO repair          -0.020    -0.02     0.112      0         0 (DRT)    not kept
 cts-19 (read-side-1)         clock tree          -0.173    -0.17     0.093      n/a       not run    966,935
+place-20 (route-state-1)     global placement    -1.888    -283.55   -0.354     not kept  not run    not kept
+cts-20 (route-state-1)       stopped in repair   -0.882    not kept  not kept   n/a       not run    not kept
+place-21 (route-state-1)     global placement    -5.002    -924.25   -0.356     not kept  not run    not kept
+place-22 (route-state-1)     global placement    -1.649    -74.18    -0.354     not kept  not run    not kept
+place-23 (route-state-1)     global placement    -1.564    -166.91   not kept   not kept  not run    not kept
+place-24 (route-state-1)     global placement    -2.093    not kept  not kept   not kept  not run    not kept
+place-25 (route-state-1)     global placement    -0.783    -25.74    -0.357     not kept  not run    not kept
+place-26 (route-state-1)     global placement    -3.303    not kept  not kept   not kept  not run    not kept
+place-27 (route-state-1)     global placement    -0.992    not kept  not kept   not kept  not run    not kept
+cts-21 (route-state-1)       clock tree          -0.346    -0.67     0.099      n/a       not run    not kept
+grt-16 (route-state-1)       stopped in route    n/a       n/a       n/a        25        not run    not kept
+grt-17 (route-state-1)       stopped in repair   -0.695    -267.3    not kept   0         not run    not kept
+grt-18 (route-state-1)       stopped in route    -0.865    -269.7    0.101      0         not run    not kept
+cts-22 (route-state-1)       clock tree          -1.542    -41.23    0.095      n/a       not run    not kept
+place-28 (route-state-1)     global placement    -2.528    not kept  not kept   not kept  not run    not kept
 ===========================  ==================  ========  ========  =========  ========  =========  ==========
 
 capture-hold-1 ran the ECO stage with its new capture round on release 1.0's
@@ -94,6 +109,12 @@ pass 4a and place-19 to grt-15 pass 4b. Their setup at global route is after
 the repair. signoff-8 is pass 4b routed (0 router violations before the ECO)
 with the ECO's figures after its setup repair, before its reroute, which was
 not waited for. cts-19 is pass 4b's tree stage again with the buffer behind
-the scan_clk port buffer removed. The clock trees of grt-12 and grt-13 were far outside their
+the scan_clk port buffer removed. The route-state-1 rows are the route state change: place-20
+and cts-20 the first try (stopped in the tree stage's repair), place-21 the
+second, place-22 to place-27 the slot region at 55, 30, 20, 15, 12 and 10%
+of its rows, and cts-21 to grt-18 the release run's three global routes on
+place-25's placement (overflow, GRT-0183 in the repair, GRT-0232 after the
+second repair). cts-22 and place-28 are the 10% and 8% regions, stopped.
+Their setup in a stopped repair is the repair's last line. The clock trees of grt-12 and grt-13 were far outside their
 limits (up to 3.4 ns of insertion), so their setup figures do not compare with
 the others.
