@@ -44,20 +44,38 @@ fails until the next release (signoff/pending). The read register check in
 `make own-checks` was also added after release 1.1, and release 1.1's final
 layout fails it.
 
+Since release 1.1 the RTL has also changed. Three faults of the rate loop's
+route state rules put wrong samples on the composite output: a route disabled
+and enabled again during an air stop played its old stream, a restart after
+DELAY was raised read words from before the route's base, and a wound-up loop
+could go live before its history was full (doc/design_review.rst, rows 36 to
+38). The rate loop, the reference model and the specification's Route state
+rules are mended, and three bench runs (test=air_reconfig, test=raised_delay
+and test=wound_up) fail on the old rate loop by their own checks and pass on
+the new one. func.sdc now also times the paths between core_clk and cfg_clk
+for up to 0.3 ns between the two pins in either order (doc/integration.rst,
+Clock insertion and skew), and the crossing reasons and the clock check's
+reset spread exclusions cover exactly what they name. The changed RTL has not
+been laid out yet: its release run stopped in global route, the last time on
+congestion after the second setup repair, with the loop at -0.865 ns
+(runs/route-state-1.rst). Everything below the bench rows therefore still
+describes release 1.1's RTL and layout.
+
 ## Targets and results
 
 Figures are from release 1.1 (`make signoff` with `--record` on a clean
 checkout of 48a7b97, figures in runs/signoff.csv) unless the source says
-otherwise.
+otherwise. The bench, coverage and mutant rows are from the changed RTL, in
+the CI run of 6695b60 (`.ci/run`, signoff function checks).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| route throughput (`bench_route_msps`) | at least 122.88 Msps | 122.88 | signoff bench, test=workload |
-| relock after a clock return (`bench_relock_us`) | at most 20 us | 17.16 | signoff bench, test=restart |
-| latency change across a stop (`bench_latency_shift_samples`) | at most 1.0 air sample | 0.11 | signoff bench, test=restart |
-| restart test on the netlists | passes | passes on the synthesized and the final netlist (gatesim, 18 of 18) | signoff gatesim |
-| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30), 90.0% (18 of 20); 4 survivors, listed below | signoff mutants |
-| line and branch coverage | 90% each | 100% of lines, 99.6% of branches (263 of 264) | signoff coverage |
+| route throughput (`bench_route_msps`) | at least 122.88 Msps | 122.88 | signoff bench, test=workload, RTL at 6695b60 |
+| relock after a clock return (`bench_relock_us`) | at most 20 us | 17.22 (17.16 in release 1.1) | signoff bench, test=restart, RTL at 6695b60 |
+| latency change across a stop (`bench_latency_shift_samples`) | at most 1.0 air sample | 0.14 (0.11 in release 1.1) | signoff bench, test=restart, RTL at 6695b60 |
+| restart test on the netlists | passes | passes on release 1.1's synthesized and final netlists (gatesim, 18 of 18); not run on a netlist of the changed RTL | signoff gatesim |
+| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30), 90.0% (18 of 20); 4 survivors, listed below | signoff mutants, RTL at 6695b60 |
+| line and branch coverage | 90% each | 100% of lines, 99.6% of branches (275 of 276) | signoff coverage, RTL at 6695b60 |
 | size | about 32,000 instances | 47,697 cells at synthesis | signoff size |
 | outline (`die_area_um2`) | at most 3,043,373 um2, 1.8:1 east-west | 3,043,373 um2 (2,340.48 x 1,300.32 um, 1.800:1) | signoff goals, floorplan check |
 | utilization at the floorplan | 53% at RTL freeze | 52.91% | own floorplan check |
@@ -140,6 +158,27 @@ Open:
   such buffers, which brings the tree stage's shift insertion to 2.371 ns at
   most, but that tree has not been routed. The flow has not been through
   sign-off, and its views are not committed (signoff/pending).
+- The route state change (doc/plan.rst, RTL freeze) has no layout. With
+  the changed rate loop the loop's one-cycle carry path became the worst
+  path: the tree stage's repair stalled at -0.882 ns, and after the phase add
+  was split the placer spread the loop's cycle over its 956 um region
+  (-5.002 ns). A slot region at the loop's centre brought placement to
+  -0.783 ns and the tree stage to -0.346 ns, but global route first
+  overflowed by 25 tracks at the slot region's edge, then stopped in its
+  repair on a clock net (GRT-0183), and finally stopped on congestion after
+  its second repair, with the loop's rd registers at -0.865 ns
+  (runs/route-state-1.rst). The metal derating and the clock nets' default
+  rule that came out of these runs are in the flow, but no layout has passed
+  global route with them. So there are no views, sign-off, gatesim or restart
+  test on a netlist of the changed RTL, and the pin tolerance check, the
+  clock check with the narrowed reset spread exclusions and the boundary
+  constraints with the tolerance have not run on a layout.
+- With a link that returns while air_clk is stopped, a route takes its base
+  only when rounds run again, so its relock counts from the later of the two
+  returns (doc/design_review.rst, row 41). No bench run overlaps two stops.
+- test=wound_up checks the mute count at the built FARROW_ORDER 2, where the
+  history is full either way, so the fault at order 4 that the change mends
+  is not simulated (tb/README.rst).
 - The channel through the middle rows carries every net between the bands. In
   release 1.1 the write count select and the read enable crossed it inside one
   core cycle. The read side flow leaves only request wires and the Gray
