@@ -213,6 +213,13 @@ phase and state registers were meant to join the slot region, but the first
 pattern missed them (escaped brackets) and the later ones left them out to
 keep the placement that was measured.
 
+flow/boundary_sdc.tcl, run by hand on the release run's tree-stage database
+in place of a final one, writes the tolerance into the boundary constraints
+as 16 lines of the form
+``set_clock_uncertainty -rise_from [get_clocks {cfg_clk}] -rise_to [get_clocks {core_clk}] -setup 0.5256``
+(0.3500 for hold, 0.7512 for setup into cfg_clk), next to each clock's own
+uncertainty.
+
 Not run: detailed routing, the ECO, sign-off, the views, the own checks on a
 layout (the pin tolerance check, the clock check with the narrowed reset
 spread, the read register check), gatesim and the restart test on a netlist
