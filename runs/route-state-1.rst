@@ -213,6 +213,16 @@ phase and state registers were meant to join the slot region, but the first
 pattern missed them (escaped brackets) and the later ones left them out to
 keep the placement that was measured.
 
+One more trial put the route groups' phase and state registers and their
+clock gates into the slot region as well (811 registers, 51,240 um2, at 25%
+of a region 682 um wide, with a pattern that matches the escaped brackets).
+It placed at -1.221 ns (loop, Farrow -1.033, crossbar -0.931), and the tree
+stage's repair then strung over 40 sg13g2_buf_1 rebuffers in a row on the
+loop's elapsed fraction path (u_rate_loop/rebuffer25089 to rebuffer25054 and
+on), which read -10.045 ns after the tree. That repair failure is the
+flow's, not the placement's, but it leaves the trial without a figure at
+global route. It is not in the flow.
+
 flow/boundary_sdc.tcl, run by hand on the release run's tree-stage database
 in place of a final one, writes the tolerance into the boundary constraints
 as 16 lines of the form

@@ -96,6 +96,8 @@ grt-17 (route-state-1)       stopped in repair   -0.695    -267.3    not kept   
 grt-18 (route-state-1)       stopped in route    -0.865    -269.7    0.101      0         not run    not kept
 cts-22 (route-state-1)       clock tree          -1.542    -41.23    0.095      n/a       not run    not kept
 place-28 (route-state-1)     global placement    -2.528    not kept  not kept   not kept  not run    not kept
+place-29 (route-state-1)     global placement    -1.221    not kept  not kept   not kept  not run    not kept
+cts-23 (route-state-1)       clock tree          -10.045   -819.57   0.100      n/a       not run    not kept
 ===========================  ==================  ========  ========  =========  ========  =========  ==========
 
 capture-hold-1 ran the ECO stage with its new capture round on release 1.0's
@@ -114,7 +116,8 @@ and cts-20 the first try (stopped in the tree stage's repair), place-21 the
 second, place-22 to place-27 the slot region at 55, 30, 20, 15, 12 and 10%
 of its rows, and cts-21 to grt-18 the release run's three global routes on
 place-25's placement (overflow, GRT-0183 in the repair, GRT-0232 after the
-second repair). cts-22 and place-28 are the 10% and 8% regions, stopped.
+second repair). cts-22 and place-28 are the 10% and 8% regions, stopped,
+and place-29 and cts-23 the slot region with the route groups' registers.
 Their setup in a stopped repair is the repair's last line. The clock trees of grt-12 and grt-13 were far outside their
 limits (up to 3.4 ns of insertion), so their setup figures do not compare with
 the others.
