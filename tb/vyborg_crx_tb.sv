@@ -25,6 +25,7 @@ module vyborg_crx_tb;
   localparam logic [11:0] A_EVENT      = 12'h010;
   localparam logic [11:0] A_LOSS_COUNT = 12'h014;
   localparam logic [31:0] ID_VALUE     = 32'h43525801;
+  localparam logic [31:0] LOOP_RESET   = 32'h00000D06;
 
   // Ports
   logic        core_clk = 0;
@@ -1481,9 +1482,10 @@ module vyborg_crx_tb;
     end
   end
 
+  // The first read and the first write both go to LOOP at one edge. The read
+  // returns LOOP's reset value from before the write, and the write stores
+  // that same value so that every run goes on with the reset gains.
   task automatic probe_cycles(string what);
-    logic [31:0] data;
-    logic [1:0] response;
     int cycles = 0;
     // Valid is held from the first cfg_clk edge after rst_n rises, so the
     // request is present in the first cycle after the cfg reset ends.
@@ -1491,11 +1493,11 @@ module vyborg_crx_tb;
     #(NS);
     axi_busy = 1;
     axi_arvalid = 1;
-    axi_araddr = A_ID;
+    axi_araddr = A_LOOP;
     axi_awvalid = 1;
     axi_awaddr = A_LOOP;
     axi_wvalid = 1;
-    axi_wdata = 32'h0000_0D06;
+    axi_wdata = LOOP_RESET;
     axi_wstrb = 4'hF;
     axi_bready = 1;
     axi_rready = 1;
@@ -1505,29 +1507,32 @@ module vyborg_crx_tb;
       bit w_now = axi_wvalid && axi_wready;
       bit r_now = axi_rvalid && axi_rready;
       bit b_now = axi_bvalid && axi_bready;
-      logic [31:0] rdata = axi_rdata;
-      logic [1:0] rresp = axi_rresp;
-      logic [1:0] bresp = axi_bresp;
+
+      // Judged before the step, ahead of the compare at the next falling edge
+      // of core_clk, so that a wrong reset value is reported here and not as
+      // a mismatch.
+      if ((ar_now || aw_now || w_now) && !(ar_now && aw_now && w_now))
+        fail($sformatf("%s: first read and write after reset not accepted at one edge (AR %0b, AW %0b, W %0b)",
+                       what, ar_now, aw_now, w_now));
+      if (r_now && (axi_rdata != LOOP_RESET || axi_rresp != 2'b00))
+        fail($sformatf("%s: LOOP read at the edge of the first write returned 0x%08h, 0b%02b, expected 0x%08h, 0b00",
+                       what, axi_rdata, axi_rresp, LOOP_RESET));
+      if (b_now && axi_bresp != 2'b00)
+        fail($sformatf("%s: first write after reset answered 0b%02b", what, axi_bresp));
+
       cfg_step();
       cycles++;
       if (ar_now) axi_arvalid = 0;
       if (aw_now) axi_awvalid = 0;
       if (w_now) axi_wvalid = 0;
-      if (r_now) begin
-        axi_rready = 0;
-        if (rdata != ID_VALUE || rresp != 2'b00)
-          fail($sformatf("%s: first read after reset returned 0x%08h, 0b%02b", what, rdata, rresp));
-      end
-      if (b_now) begin
-        axi_bready = 0;
-        if (bresp != 2'b00)
-          fail($sformatf("%s: first write after reset answered 0b%02b", what, bresp));
-      end
+      if (r_now) axi_rready = 0;
+      if (b_now) axi_bready = 0;
       if (cycles > 20)
         fail($sformatf("%s: AXI port did not accept a transfer within 20 cycles of reset", what));
     end
     axi_busy = 0;
-    $display("%s: first read and write after reset completed in %0d cfg_clk cycles", what, cycles);
+    $display("%s: LOOP read 0x%08h at the edge of the first write, both completed in %0d cfg_clk cycles",
+             what, LOOP_RESET, cycles);
   endtask
 
   // STATUS polled back to back after rst_n
@@ -1744,7 +1749,7 @@ module vyborg_crx_tb;
   function automatic void shadow_reset();
     shadow.delete();
     shadow[A_CONTROL] = 0;
-    shadow[A_LOOP] = 32'h0000_0D06;
+    shadow[A_LOOP] = LOOP_RESET;
     for (int r = 0; r < route_count; r++)
       shadow[route_address(r)] = {16'h0, 8'd128, 6'h0, 2'(r % 4)};
     for (int k = 0; k < composite_count; k++)
@@ -2626,6 +2631,9 @@ module vyborg_crx_tb;
     test_started = 1;
     wait (test_finished);
 
+    check("loop_reset_value", probes_served == reset_pulses,
+          $sformatf("LOOP read at its reset value in the first access after %0d of %0d rst_n pulses",
+                    probes_served, reset_pulses));
     if (relock_count > 0 && test_name != "restart")
       check("relock_latency", shift_max_samples <= 1.0,
             $sformatf("%0d route restarts, largest latency change %0.3f air samples", relock_count, shift_max_samples));
