@@ -50,6 +50,14 @@ READ_REGISTERS_ODB ?= build/flow-route/results/ihp-sg13g2/vyborg_crx/eco/6_final
 check-read-registers:
 	READ_REGISTERS_ODB=$(READ_REGISTERS_ODB) openroad -exit -threads 1 flow/checks/check_read_registers.tcl
 
+# Antenna rules on the final GDS with the SRAMs' own layout, which sign-off's
+# antenna check does not see. It takes about half an hour.
+ANTENNA_RESULTS ?= build/flow-route/results/ihp-sg13g2/vyborg_crx/eco
+.PHONY: check-antenna
+check-antenna:
+	ANTENNA_THREADS=$(NUM_CORES) ANTENNA_ODB=$(ANTENNA_RESULTS)/6_final.odb \
+		tests/antenna/run_antenna.sh $(ANTENNA_RESULTS)/6_final.gds vyborg_crx build/antenna-final
+
 # Sign-off of the routed block
 # Every result is built again from the sources when its inputs changed, then the
 # hand-off views, the sign-off command and the project's own checks run on the
@@ -87,7 +95,7 @@ power-sources: $(FINAL_STAGE)
 # simulation also runs on the stitched placement, before the tree.
 own-checks:
 	@mkdir -p $(OWN_CHECKS)
-	@for check in floorplan read-registers clocks clock-pair xcheck scan capture-place capture-final; do \
+	@for check in floorplan read-registers clocks clock-pair xcheck scan capture-place capture-final antenna; do \
 		case $$check in \
 		floorplan) $(MAKE) --no-print-directory check-floorplan FLOW_WORK=build/flow-route ;; \
 		read-registers) $(MAKE) --no-print-directory check-read-registers READ_REGISTERS_ODB=$(FINAL)/6_final.odb ;; \
@@ -100,6 +108,7 @@ own-checks:
 			$(ROUTE_REPORTS)/scan_chains.rpt build/capture-place ;; \
 		capture-final) tests/capture/run_capture.sh $(FINAL)/6_final.odb $(FINAL_REPORTS)/scan_chains.rpt \
 			build/capture-final ;; \
+		antenna) $(MAKE) --no-print-directory check-antenna ANTENNA_RESULTS=$(FINAL) ;; \
 		esac > $(OWN_CHECKS)/$$check.log 2>&1; \
 		result=$$?; \
 		if [ $$result -eq 0 ]; then echo "PASS $$check"; else echo "FAIL $$check (log $(OWN_CHECKS)/$$check.log)"; fi; \

@@ -21,7 +21,20 @@ foreach line [split $violators \n] {
     set driver_xy [[sta::sta_to_db_pin $driver] getAvgXY]
     set x [expr {([lindex $load_xy 1] + [lindex $driver_xy 1]) / 2.0 / $dbu}]
     set y [expr {([lindex $load_xy 2] + [lindex $driver_xy 2]) / 2.0 / $dbu}]
-    insert_buffer -net $net -load_pins $pin -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+
+    # An SRAM pin's antenna diode, the nearest one within 50 um, moves with it
+    set loads [list $pin]
+    set nearest ""
+    foreach diode [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        if {[get_property [get_cells -of_objects $diode] ref_name] ne "sg13g2_antennanp"} continue
+        set diode_xy [[sta::sta_to_db_pin $diode] getAvgXY]
+        set distance [expr {abs([lindex $diode_xy 1] - [lindex $load_xy 1]) + abs([lindex $diode_xy 2] - [lindex $load_xy 2])}]
+        if {$distance < 50 * $dbu && ($nearest eq "" || $distance < [lindex $nearest 0])} {
+            set nearest [list $distance $diode]
+        }
+    }
+    if {$nearest ne ""} { lappend loads [lindex $nearest 1] }
+    insert_buffer -net $net -load_pins $loads -buffer_cell sg13g2_buf_4 -location [list $x $y] \
         -buffer_name eco_long_net_$long_net_buffers -net_name eco_long_net_${long_net_buffers}_net
     incr long_net_buffers
 }

@@ -22,6 +22,13 @@ foreach line [split $violators \n] {
     insert_buffer -net [get_nets -of_objects $pin] -load_pins $loads -buffer_cell sg13g2_buf_4 \
         -location $location -buffer_name eco_macro_output_$macro_buffers \
         -net_name eco_macro_output_${macro_buffers}_net
+
+    # The new buffer is a gate that the SRAM drives, so it gets an antenna diode too
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] \
+        eco_macro_output_${macro_buffers}_diode]
+    [$diode findITerm A] connect [[sta::sta_to_db_pin $pin] getNet]
+    $diode setLocation [lindex $xy 1] [lindex $xy 2]
+    $diode setPlacementStatus PLACED
     incr macro_buffers
 }
 puts "SRAM outputs within 10% of their capacitance limit: $macro_buffers buffered"

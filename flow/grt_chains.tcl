@@ -1,4 +1,4 @@
-# Rebuffer chains after global route, in a session of its own
+# Rebuffer chains and SRAM pin diodes after global route, in a session of its own
 
 # The stage's setup repair strings rebuffer cells as the tree stage's does (24
 # in a row on a Farrow path, 2.6 ns). They are removed ahead of detailed
@@ -14,12 +14,16 @@ source $::env(LAYER_PARASITICS_FILE)
 source flow/grt_layers.tcl
 
 source flow/rebuffer_chains.tcl
-if {[remove_rebuffer_chains] > 0} {
-    global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
-        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_chains.rpt
-    repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-    check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
-}
+remove_rebuffer_chains
+
+# SRAM pin diodes go in after the stage's design repair, which would count
+# them against the fanout limit and split the shared SRAM tie nets.
+source flow/macro_diodes.tcl
+
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_chains.rpt
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 estimate_parasitics -global_routing
 
 source flow/stage_report.tcl
