@@ -1,27 +1,77 @@
 # Antenna diodes at the SRAM pins
 
 # The SRAM abstract gives each pin's gate area but none of the macro's own
-# wiring behind the pin, which can take up to 41% of the antenna limit in the
-# GDS. check_antennas therefore passed two address nets that break the rule
-# once the macro's layout is counted (249 on Metal3 and 239 on Metal4, against
-# 200). Every SRAM input, and every gate that an SRAM output drives, gets an
-# sg13g2_antennanp beside it ahead of global route, so that the diode joins the
-# net on the pin's own short wire whatever route the net takes.
+# wiring behind the pin, which adds to the antenna ratio of every net into the
+# SRAM in the GDS. check_antennas therefore passed two address nets that break
+# the rule once the macro's layout is counted (249 on Metal3 and 239 on Metal4,
+# against 200). Every SRAM input, and every gate that an SRAM output drives,
+# gets an sg13g2_antennanp beside it ahead of global route, so that the diode
+# joins the net on the pin's own short wire whatever route the net takes.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set ::diode_width [$::diode_master getWidth]
-set ::diode_height [$::diode_master getHeight]
-set macro_halo [expr {round(10.0 * $dbu)}]
+
+# Rows by height, and the sites that cells the placer keeps (the fixed read
+# registers) and earlier diodes take
+set ::rows_at {}
+foreach row [$block getRows] {
+    dict lappend ::rows_at [[$row getBBox] yMin] $row
+}
+set ::taken {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} continue
+    set box [$inst getBBox]
+    dict lappend ::taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc site_free {y x} {
+    if {![dict exists $::taken $y]} { return 1 }
+    foreach span [dict get $::taken $y] {
+        if {$x < [lindex $span 1] && $x + $::diode_width > [lindex $span 0]} { return 0 }
+    }
+    return 1
+}
+
+# The free site nearest to a point, searched over the rows within 40 um
+proc nearest_site {x y} {
+    set reach [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set best ""
+    dict for {row_y rows} $::rows_at {
+        if {abs($row_y - $y) > $reach} continue
+        foreach row $rows {
+            set row_box [$row getBBox]
+            set site [[$row getSite] getWidth]
+            set dy [expr {abs($row_y - $y)}]
+            set start [expr {[$row_box xMin] + (($x - $::diode_width / 2 - [$row_box xMin]) / $site) * $site}]
+            for {set step 0} {$step * $site <= $reach} {incr step} {
+                if {$best ne "" && $dy + $step * $site >= [lindex $best 0]} break
+                foreach site_x [list [expr {$start - $step * $site}] [expr {$start + $step * $site}]] {
+                    if {$site_x < [$row_box xMin] || $site_x + $::diode_width > [$row_box xMax]} continue
+                    if {![site_free $row_y $site_x]} continue
+                    set distance [expr {$dy + abs($site_x + $::diode_width / 2 - $x)}]
+                    if {$best eq "" || $distance < [lindex $best 0]} {
+                        set best [list $distance $site_x $row_y [$row getOrient]]
+                    }
+                }
+            }
+        }
+    }
+    return $best
+}
 
 proc add_macro_diode {net x y} {
+    set site [nearest_site $x $y]
+    if {$site eq ""} { error "no free site within 40 um of ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) for a diode on [$net getName]" }
+    lassign $site distance site_x site_y orient
     set name "sram_diode_$::macro_diode_count"
     set diode [odb::dbInst_create [ord::get_db_block] $::diode_master $name]
     [$diode findITerm A] connect $net
-    $diode setLocation [expr {$x - $::diode_width / 2}] $y
-    $diode setPlacementStatus PLACED
+    $diode setOrient $orient
+    $diode setLocation $site_x $site_y
+    $diode setPlacementStatus FIRM
+    dict lappend ::taken $site_y [list $site_x [expr {$site_x + $::diode_width}]]
     lappend ::macro_diodes $diode
-    set ::is_macro_diode($name) 1
     incr ::macro_diode_count
 }
 
@@ -31,21 +81,14 @@ set sram_inputs 0
 set sram_loads 0
 foreach sram [$block getInsts] {
     if {![[$sram getMaster] isBlock]} continue
-    set box [$sram getBBox]
     foreach iterm [$sram getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial] || [$iterm isOutputSignal] == [$iterm isInputSignal]} continue
-        set pin [$iterm getBBox]
-        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
 
-        # Input: first row outside the keep-out on the pin's edge
+        # Input: at the pin
         if {[$iterm isInputSignal]} {
-            if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
-                set y [expr {[$box yMin] - $macro_halo - $::diode_height}]
-            } else {
-                set y [expr {[$box yMax] + $macro_halo}]
-            }
-            add_macro_diode $net $pin_x $y
+            set pin [$iterm getBBox]
+            add_macro_diode $net [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
             incr sram_inputs
             continue
         }
@@ -54,24 +97,27 @@ foreach sram [$block getInsts] {
         foreach load [$net getITerms] {
             set inst [$load getInst]
             if {![$load isInputSignal] || [[$inst getMaster] isBlock]} continue
-            lassign [$inst getLocation] x y
-            add_macro_diode $net [expr {$x + [[$inst getMaster] getWidth] / 2}] $y
+            set box [$inst getBBox]
+            add_macro_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
             incr sram_loads
         }
     }
 }
 
-# Only the new diodes move
-set locked {}
+# The diodes stay where they are, and the cells under them make way
+set moved_cells {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists ::is_macro_diode([$inst getName])]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set moved_cells [$inst getName] [$inst getLocation]
     }
 }
 detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+set moved 0
+dict for {name location} $moved_cells {
+    if {[[$block findInst $name] getLocation] ne $location} { incr moved }
+}
+foreach diode $::macro_diodes {
+    $diode setPlacementStatus PLACED
 }
 check_placement -verbose
 global_connect
@@ -94,5 +140,5 @@ foreach diode $::macro_diodes {
     set farthest [expr {max($farthest, $nearest)}]
     set total [expr {$total + $nearest}]
 }
-puts [format "SRAM antenna diodes: %d at SRAM inputs, %d at gates driven by SRAM outputs, %.1f um from the pin on average and %.1f um at most" \
-    $sram_inputs $sram_loads [expr {$total / max(1, [llength $::macro_diodes])}] $farthest]
+puts [format "SRAM antenna diodes: %d at SRAM inputs, %d at gates driven by SRAM outputs, %.1f um from the pin on average and %.1f um at most, %d cells moved aside" \
+    $sram_inputs $sram_loads [expr {$total / max(1, [llength $::macro_diodes])}] $farthest $moved]

@@ -1,8 +1,8 @@
 # Summary of the antenna deck's report: every gate over a rule, with its worst ratio
 # Usage: antenna_report.py REPORT.lyrdb [POINTS_OUT]
-# Cumulative metal ratios (Ant.b) up to 220 against the rule's 200 stand, because
-# this copy of the deck counts the metal that joins a driver on a higher layer
-# as well. Every other category has no allowance.
+# Cumulative metal ratios (Ant.b) up to 220 against the rule's 200 stand, as the
+# sign-off command's closing notes for ihp-sg13g2 allow with this copy of the
+# deck. Each one is still listed. Every other category has no allowance.
 import re
 import sys
 import xml.etree.ElementTree as ElementTree
