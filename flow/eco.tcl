@@ -136,6 +136,15 @@ if {$mode eq "func"} {
     }
     source flow/eco_macro_outputs.tcl
     buffer_weak_drivers 0.45
+
+    # In the second round the clock delays go in ahead of the setup repair as
+    # well as after it. Sizing cannot mend the Farrow and crossbar flops that
+    # take them, and on one layout the repair spent all of its moves on those
+    # endpoints, left them 0.22 ns worse (estimated) and never reached the rate
+    # loop's read address paths, which then set the worst slack at +0.280 ns.
+    if {$pass == 2} {
+        delay_short_flop_clocks 0.45
+    }
     repair_timing -setup -setup_margin 0.45 -repair_tns 100 -skip_buffer_removal \
         -sequence $::unbuffered_moves -verbose
     if {$pass == 2} {

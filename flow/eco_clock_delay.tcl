@@ -54,6 +54,7 @@ proc delay_short_flop_clocks {margin} {
     set earliest [domain_earliest_arrivals]
 
     set count 0
+    if {![info exists ::clock_delay_cells]} { set ::clock_delay_cells 0 }
     foreach flop $flops {
         lassign $flop name clock_pin shortfall
         set room [expr {[dict get $earliest [sink_domain $clock_pin]] + $skew_budget \
@@ -72,8 +73,10 @@ proc delay_short_flop_clocks {margin} {
         set location [list [expr {[lindex $xy 1] / double($dbu)}] [expr {[lindex $xy 2] / double($dbu)}]]
         puts [format "Clock delay: %s short by %.3f ns, room %.3f ns, %s" $name $shortfall $room $chosen]
         insert_buffer -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin -buffer_cell $chosen \
-            -location $location -buffer_name eco_clock_delay_$count -net_name eco_clock_delay_${count}_net
+            -location $location -buffer_name eco_clock_delay_$::clock_delay_cells \
+            -net_name eco_clock_delay_${::clock_delay_cells}_net
         incr count
+        incr ::clock_delay_cells
     }
     puts "Flops short of the setup margin with a clock delay: $count"
 }
