@@ -4,12 +4,14 @@
 # sizing cannot mend and which the setup repair does not buffer. On one routed
 # layout an o21ai_1 of the rate loop drove 460 um to the buffer of
 # frac_next[19] (112 fF, 1.38 ns at the slow corner). Every gate output on a
-# path under the setup margin whose slew is over 0.6 ns gets a buf_8 beside
-# it, and the buffer drives the whole net.
+# path under the setup margin whose slew is over 0.5 ns gets a buf_8 beside
+# it, and the buffer drives the whole net. At 0.6 ns the step left a nand4_1
+# on 26 fF (0.52 ns of slew) and an a21oi_2 on eight loads and 76 fF (0.55 ns)
+# on the rate loop's worst path, which ended at +0.271 ns.
 proc buffer_weak_drivers {margin} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set slew_limit 0.6
+    set slew_limit 0.5
     set drivers {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
