@@ -130,6 +130,7 @@ if {$mode eq "func"} {
     if {$pass == 1} {
         remove_rebuffer_chains
         source flow/eco_clock_slew.tcl
+        source flow/eco_clock_muxes.tcl
         detach_fanout_diodes
         repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
         attach_fanout_diodes
