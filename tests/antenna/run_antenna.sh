@@ -3,9 +3,10 @@
 # Usage: tests/antenna/run_antenna.sh GDS TOPCELL OUT_DIR
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
-gds=$1
+# KLayout reads a relative report path from the GDS's folder
+gds=$(realpath -m "$1")
 top=$2
-out=$3
+out=$(realpath -m "$3")
 threads=${ANTENNA_THREADS:-4}
 python=${PYTHON_EXE:-python3}
 
@@ -31,6 +32,12 @@ start=$(date +%s)
 klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="$top" \
     -rd report="$out/antenna.lyrdb" -rd threads="$threads" -rd log="$out/deck.log" \
     > "$out/klayout.log" 2>&1 || { tail -20 "$out/klayout.log"; echo "FAIL: klayout stopped"; exit 1; }
+# An error while the report is written still ends KLayout with status 0
+if grep -q '^ERROR' "$out/klayout.log"; then
+    grep '^ERROR' "$out/klayout.log" | head -5
+    echo "FAIL: the deck reported an error"
+    exit 1
+fi
 echo "strict antenna deck on $gds: $(( $(date +%s) - start )) s"
 
 # Gates over the rules, named from the layout database when ANTENNA_ODB is set
