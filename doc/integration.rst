@@ -155,7 +155,7 @@ same net, at 283 points for VDD and 248 for VSS (flow/power_sources.tcl
 writes them into the sign-off configuration). A different strap plan needs
 the analysis to be run again at its crossings.
 
-The static analysis of release 1.2, at 89.36 mW (about 74 mA) from
+The static analysis of the final layout of commit ca51397, at 89.67 mW (about 75 mA) from
 the testbench's workload run at the typical corner, gave these drops from the
 crossings to the cells:
 
@@ -163,17 +163,17 @@ crossings to the cells:
    :header-rows: 1
 
    * - rail
-     - worst drop (release 1.2)
+     - worst drop
      - limit for both levels together
      - left for the chip's grid
    * - VDD
-     - 1.82 mV (0.152%)
+     - 1.88 mV (0.157%)
      - 30 mV (2.5% of 1.2 V)
-     - 28.18 mV
+     - 28.12 mV
    * - VSS
-     - 2.70 mV (0.225%)
+     - 2.62 mV (0.218%)
      - 30 mV
-     - 27.30 mV
+     - 27.38 mV
 
 The drops of the block and of the chip's grid above the crossings add, so the
 chip's grid from its supply pads down to the straps may drop at most the
@@ -185,7 +185,7 @@ Clock insertion and skew
 ------------------------
 
 Every clock enters on the north edge and passes its domain's clock mux near
-the pins. Our clock check of the final layout of release 1.2 measured these delays
+the pins. Our clock check of the final layout of commit ca51397 measured these delays
 from each clock port to the flop and SRAM clock pins of its tree, at the slow
 corner with the flow's extraction and the constraints' 5% late derate. In
 shift and capture mode all trees hang from scan_clk, and the delay counts
@@ -201,29 +201,29 @@ from that port.
      - shift and capture, earliest to latest (ns)
    * - core_clk
      - 5,314
-     - 1.502 to 1.977
-     - 0.476
-     - 1.739 to 2.215
+     - 1.515 to 2.101
+     - 0.586
+     - 1.753 to 2.338
    * - cfg_clk
      - 728
-     - 1.556 to 1.919
-     - 0.363
-     - 1.792 to 2.155
+     - 1.541 to 1.927
+     - 0.385
+     - 1.777 to 2.162
    * - fha_clk
      - 206
-     - 1.641 to 2.141
-     - 0.500
-     - 2.062 to 2.563
+     - 1.162 to 1.631
+     - 0.469
+     - 1.581 to 2.049
    * - fhb_clk
      - 206
-     - 1.883 to 2.148
-     - 0.264
-     - 2.302 to 2.566
+     - 1.300 to 1.775
+     - 0.475
+     - 1.717 to 2.192
    * - air_clk
      - 152
-     - 0.926 to 0.943
-     - 0.017
-     - 1.808 to 1.825
+     - 0.926 to 0.944
+     - 0.018
+     - 1.808 to 1.826
 
 The targets are 0.6 ns of skew and 2.7 ns of insertion per domain, and every
 domain meets them in all three modes on that layout. The port budgets in the
@@ -247,9 +247,9 @@ The chip top must build its two clock nets so that the pins stay within that
 tolerance. Our check of the pin tolerance (flow/checks/check_clock_pair.tcl,
 in `make own-checks`) reads the worst slack of these paths at each corner on
 the final layout and fails if either direction keeps less than 0.3 ns. On the
-layout of release 1.2 core_clk may arrive up to 0.358 ns later and 0.554 ns
-earlier than cfg_clk at the fast corner, and 1.244 and 1.454 ns at the slow
-one.
+final layout of commit ca51397 core_clk may arrive up to 0.360 ns later and
+0.578 ns earlier than cfg_clk at the fast corner, and 1.244 and 1.456 ns at
+the slow one.
 
 Scan
 ----
@@ -330,7 +330,7 @@ A stuck-at pattern is loaded, captured and unloaded as follows:
 Because the five domains pulse together, the crossings between them are
 timed as paths of one clock in capture mode (constraints/capture.sdc), at
 both corners. The capture pulse reaches each domain at these times from the
-scan_clk port, from our clock check of the final layout of release 1.2 at the slow
+scan_clk port, from our clock check of the final layout of commit ca51397 at the slow
 corner (shift mode uses the same trees, and the delay cells on scan_clk's
 input of the link and air muxes are part of them):
 
@@ -342,25 +342,25 @@ input of the link and air muxes are part of them):
      - mean (ns)
      - latest (ns)
    * - core_clk
-     - 1.739
-     - 1.988
-     - 2.215
+     - 1.753
+     - 2.026
+     - 2.338
    * - cfg_clk
-     - 1.792
-     - 1.945
-     - 2.155
+     - 1.777
+     - 1.936
+     - 2.162
    * - fha_clk
-     - 2.062
-     - 2.210
-     - 2.563
+     - 1.581
+     - 1.729
+     - 2.049
    * - fhb_clk
-     - 2.302
-     - 2.459
-     - 2.566
+     - 1.717
+     - 1.899
+     - 2.192
    * - air_clk
      - 1.808
      - 1.819
-     - 1.825
+     - 1.826
 
 The SRAMs are not scanned and keep their contents, and a read register
 captures the SRAM's last read. Our capture simulation loads a pattern, gives

@@ -1030,6 +1030,28 @@ them. Registers are not moved after repair. An earlier flow moved every
 register that drives only SRAM inputs next to the gate in front of it, which
 left its output wire unbuffered across the SRAM rows.
 
+After the global route repair, every SRAM input and every gate that an SRAM
+output drives gets an antenna diode (sg13g2_antennanp) beside it, and the
+design is routed again. The SRAM's abstract gives each pin's gate area but not
+the macro's own wiring behind the pin, which adds to the antenna ratio of every
+net into the SRAM once the GDS is read with the macro's layout. check_antennas
+cannot see that wiring, and on the final layout built from commit e9b631d it
+passed two address nets that the GDS puts at 249 on Metal3 and 239 on Metal4,
+against the rule's 200.
+A diode beside the pin joins the pin's short wire before the rest of the net
+is etched, whatever layers the router takes. Each diode takes the free site
+nearest its pin, and the cells there make way, since with the other cells held
+the nearest free sites above route 2's SRAM were up to 153 um away. There are
+2,464 at the SRAM inputs and 256 beside the loads of the SRAM outputs, 13.6 um
+from their pins on average and 17.1 um at most. They are added after the
+repair because it counts a diode against the fanout limit of 8 and would split
+the shared SRAM tie nets. The ECO keeps them with their pins. A pin over its
+slew limit takes its diode to the far side of its halfway buffer, and the
+buffer beside an SRAM output over its load limit gets a diode of its own. Our
+antenna check runs the kit's antenna rules on the final GDS, with the SRAMs'
+layout, in a copy that counts a driver or diode only from the metal that joins
+it.
+
 ECO on the routed layout
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1044,6 +1066,11 @@ within a few picoseconds. In functional mode it then
   at the typical corner, and clock wires read about 10% more at the slow one.
   The tree stage keeps every leaf net inside one zone and runs the same step,
   so this step should find nothing here.
+* puts a buf_16 beside each clock mux whose output slew is over 0.3 ns at the
+  slow corner. The muxes stand under the clock pins, and the link muxes drive
+  their trees' roots in the bands, 1.4 mm away for fhb_clk. On one layout
+  fhb_clk's mux took 0.81 ns and its latest sink reached 2.83 ns in shift
+  mode, over the 2.7 ns insertion limit.
 * puts a buf_4 beside every SRAM output pin over its 64 fF limit, which
   repair_design does not touch,
 * removes the rebuffer chains that the flow's repairs left,
@@ -1053,12 +1080,14 @@ within a few picoseconds. In functional mode it then
   and on one layout the repair split such a net by a buf_2 500 um away in
   front of a load on the AXI read path.
 * gives every gate output on a path under the 0.45 ns setup margin whose slew
-  is over 0.6 ns a buf_8 beside it. A gate without a larger size on a long
+  is over 0.5 ns a buf_8 beside it. A gate without a larger size on a long
   wire cannot be mended by sizing (an o21ai_1 of the rate loop drove 112 fF).
 * repairs setup with 0.45 ns without buffering, and hold with 0.1 ns, and
   then slew, capacitance and fanout once more, since the hold cells can stand
   at the end of a long net. A pin still over its slew limit gets a buf_4
-  halfway along its wire. Sign-off asks for 0.376 ns of setup slack in func
+  halfway along its wire, and a gate output still over its capacitance
+  limit a buf_4 halfway to the centre of its loads, because the second
+  round has no design repair. Sign-off asks for 0.376 ns of setup slack in func
   at the slow corner (5% of the core period), and the tree stage (0.6 ns) and
   global route (0.45 ns) repair setup with margins above it too.
 
@@ -1070,11 +1099,14 @@ A round that estimated +0.347 ns read -0.021 ns once routed. The ECO therefore
 estimates with the fitted layer values a quarter higher, and the functional
 round runs a second time on the first one's extraction, with the SRAM
 output, gate and timing steps but without the design repair, which stopped
-there once on a rerouted net (RSZ-0074). That round then puts a delay cell in front of the
-clock pin of each flop still under the setup margin whose own paths (Q) have
-at least 1 ns more than the margin and whose D input has at least 0.5 ns of
-hold at the fast corner, the smallest of the kit's three delay cells that
-covers the shortfall.
+there once on a rerouted net (RSZ-0074). That round puts a delay cell in
+front of the clock pin of each flop under the setup margin whose own paths (Q)
+have at least 1 ns more than the margin and whose D input has at least 0.5 ns
+of hold at the fast corner, the smallest of the kit's three delay cells that
+covers the shortfall, within 0.5 ns of the domain's earliest sink. It does so
+before its setup repair and again after it. Sizing cannot mend those flops,
+and on one layout a repair that ran first spent all of its moves on them and
+never reached the rate loop's paths.
 
 Cells that kept their place and master are locked during legalization, and
 only nets whose pins changed or moved lose their wires before the incremental

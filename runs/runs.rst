@@ -110,6 +110,10 @@ eco-2a (eco-2)               ECO route           -0.068    -0.07     0.101      
 eco-2b (eco-2)               ECO route           0.083     0.00      0.034      0         0          1,028,228
 eco-2c (eco-2)               ECO route           0.409     0.00      0.034      0         0          1,028,396
 release-1.2                  ECO route           0.409     0.00      0.034      0         0          1,028,378
+grt-23 (antenna-1)           global route        -0.351    -1.09     0.036      0         not run    1,039,689
+eco-3a (antenna-1)           ECO route           0.280     0.00      0.093      0         0          1,043,801
+eco-3b (antenna-1)           ECO route           0.271     0.00      0.086      0         0          1,043,792
+signoff-11 (antenna-1)       ECO route           0.307     0.00      0.093      0         0          1,044,445
 ===========================  ==================  ========  ========  =========  ========  =========  ==========
 
 capture-hold-1 ran the ECO stage with its new capture round on release 1.0's
@@ -140,6 +144,14 @@ chain removal steps, whose layout is the current one. The ECO tries of route-sta
 that routed layout are in its run record only. eco-2a to eco-2c are the
 ECOs of eco-2 on the same routed layout, with sign-off's figures (hold is the
 worst mode's, at the fast corner), and release-1.2 is the release run of
-639da85, whose stages up to the final layout equal those of route-state-2. The clock trees of grt-12 and grt-13 were far outside their
+639da85, whose stages up to the final layout equal those of route-state-2.
+The antenna-1 rows start from the same tree stage database, built again from
+an empty build folder: grt-23 is its global route with the SRAM pin diodes
+(area from the database), eco-3a the ECO of e86a914 on its routed layout
+(the ECO's figures), eco-3b the ECO with the clock delays ahead of the repair
+(sign-off's figures, in a copy of the build folder) and signoff-11 the
+layout of ca51397 with sign-off's figures. Its ECO E also has the lower weak
+driver threshold, the capacitance step and the clock mux buffers, and ECO C
+and D were stopped. The clock trees of grt-12 and grt-13 were far outside their
 limits (up to 3.4 ns of insertion), so their setup figures do not compare with
 the others.

@@ -10,29 +10,37 @@ TDM bus on air_clk. The block is one flat level, `vyborg_crx`, in IHP SG13G2 at
 133 MHz, taken from Verilog to GDS with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Routed layout of release 1.2](runs/release-1.2.png)
+![Final layout with the SRAM pin diodes](runs/antenna-1.png)
 
-The picture is the final layout of release 1.2 (runs/release-1.2.rst): the
+The picture is the final layout of commit ca51397 (runs/antenna-1.rst): the
 eight SRAMs in outline, the rate loop green in band A, the histories olive and
 the Farrow blue in band B, the crossbar purple, the output FIFO cyan and the
 register file pink along the north edge.
 
-**Release 1.2 (commit 639da85) is signed off.** Built from an empty build
-folder on 14 threads, in one clone that moved to that commit during the run
-(runs/release-1.2.rst says how), `make signoff` with `--record` gave
-SIGNOFF PASS at `vyborg_crx` in the func, shift and capture modes at every
-corner, every one of the project's own checks passed, and `signoff run
---release` on the same build also gave SIGNOFF PASS. Release 1.1 (commit
-48a7b97) is the previous release.
+**The current layout is not signed off.** Release 1.2 (commit 639da85) gave
+SIGNOFF PASS, but its GDS breaks the kit's antenna rule on two nets into SRAM
+address pins once the SRAMs' own layout is counted, which the sign-off
+command's antenna check does not see (Tools, below). The flow now puts an
+antenna diode at every SRAM input and beside every gate that an SRAM output
+drives (doc/plan.rst, Clock structure), and our antenna check on the final
+GDS passes. On that layout, built stage by stage on 14 threads in an empty
+build folder as the flow changed (runs/antenna-1.rst), `make signoff` with
+`--record` gave SIGNOFF OPEN: 29 checks passed, and the goals check is open. Its one miss is the setup goal of 0.376 ns in func at
+the slow corner, which ends at +0.307 ns on one rate loop read address
+register (+0.409 ns in release 1.2). The diodes moved 2,415 cells aside, and
+the ECO brought the rate loop's paths back to the goal on every endpoint but
+that one. The miss stands in
+signoff/pending. Release 1.1 (commit 48a7b97) and release 1.2 are the
+previous releases.
 
 Since release 1.1 the flow places the read side at the SRAMs (doc/plan.rst,
 Read side): the read registers are fixed beside their SRAM pins, and the rate
 loop, its slot pipeline and the two histories are held in regions of their
 bands during global placement. The ECO on the routed layout judges the nets
 that it changes with estimates a quarter above the fitted wire values, runs
-its functional round twice, buffers gates on long wires and delays the clock
-of a few Farrow flops (doc/plan.rst, ECO on the routed layout;
-runs/eco-2.rst). The RTL has changed too. Three faults of the rate loop's
+its functional round twice, buffers gates on long wires and the link clock
+muxes, and delays the clock of a few flops (doc/plan.rst, ECO on the routed
+layout; runs/eco-2.rst, runs/antenna-1.rst). The RTL has changed too. Three faults of the rate loop's
 route state rules put wrong samples on the composite output: a route disabled and enabled again during an air stop
 played its old stream, a restart after DELAY was raised read words from
 before the route's base, and a wound-up loop could go live before its history
@@ -48,15 +56,15 @@ is listed with its reason in doc/plan.rst (RTL freeze).
 
 ## Targets and results
 
-Figures are from the release 1.2 run (`make signoff` with `--record`,
-runs/release-1.2.rst, figures in runs/signoff.csv) unless the source says
-otherwise.
+Figures are from `make signoff` with `--record` on the final layout of
+commit ca51397 (runs/antenna-1.rst, figures in runs/signoff.csv) unless the
+source says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | route throughput (`bench_route_msps`) | at least 122.88 Msps | 122.88 | signoff bench, test=workload |
-| relock after a clock return (`bench_relock_us`) | at most 20 us | 17.22 (17.16 in release 1.1) | signoff bench, test=restart |
-| latency change across a stop (`bench_latency_shift_samples`) | at most 1.0 air sample | 0.14 (0.11 in release 1.1) | signoff bench, test=restart |
+| relock after a clock return (`bench_relock_us`) | at most 20 us | 17.22 | signoff bench, test=restart |
+| latency change across a stop (`bench_latency_shift_samples`) | at most 1.0 air sample | 0.14 | signoff bench, test=restart |
 | restart test on the netlists | passes | passes on the synthesized and final netlists (24 of 24, the twelve runs on each) | signoff gatesim |
 | mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30), 90.0% (18 of 20); 4 survivors, listed below | signoff mutants |
 | line and branch coverage | 90% each | 100% of lines, 99.6% of branches (275 of 276) | signoff coverage |
@@ -66,45 +74,47 @@ otherwise.
 | region density before the tree | at most 60% | 58.9% (history_b region), 51.7% (band A) | own floorplan check |
 | scan chains | ten, one tree each | ten, 152 to 885 flops, flush passes on the final netlist | floorplan check, own scan flush |
 | scan capture | every captured bit as the RTL's | 6,326 of 6,590 flops compared, no mismatch, on the stitched placement and the final netlist; 264 listed (SRAM read registers and 8 synchronizer inputs) | own scan capture simulation |
-| setup and hold, func, shift and capture, both corners | no negative slack | setup +0.409 ns (func, slow); hold +0.101 ns (func, fast); shift and capture setup +16.887 ns, hold +0.034 ns (fast) | signoff slack |
-| setup margin, func, slow corner (`setup_slack_func_slow_1p08V_125C_ns`) | at least 0.376 ns (5% of 7.52 ns) | +0.409 ns (+0.120 ns in release 1.1) | signoff goals |
+| setup and hold, func, shift and capture, both corners | no negative slack | setup +0.307 ns (func, slow); hold +0.093 ns (func, fast); shift and capture setup +16.927 ns, hold +0.093 ns (fast) | signoff slack |
+| setup margin, func, slow corner (`setup_slack_func_slow_1p08V_125C_ns`) | at least 0.376 ns (5% of 7.52 ns) | **missed**, +0.307 ns (+0.409 ns in release 1.2), in signoff/pending | signoff goals |
 | read registers beside their SRAM pins | each within 50 um | all 256 within 50 um, farthest 24.1 um | own read register check on the final layout |
-| capture hold between domains | no negative slack | worst crossing +0.106 ns (cfg_clk to fhb_clk, fast); no pair of domains misses after the ECO | ECO capture report |
-| clock skew, insertion delay, three modes | 0.6 ns, 2.7 ns per domain | skew at most 0.500 ns (fha_clk; core_clk 0.476 ns); insertion at most 2.148 ns in func and 2.566 ns in shift and capture (fhb_clk) | own check_clocks |
-| recovery and removal, reset arrival spread | met, 1.0 ns | recovery and removal met; spread at most 0.562 ns (core_clk) | signoff slack, own check_clocks |
-| core_clk to cfg_clk pin tolerance | 0.3 ns either way, both corners | core_clk may be up to 0.358 ns later and 0.554 ns earlier than cfg_clk at the fast corner (1.244 and 1.454 ns at the slow one) | own check_clock_pair |
-| clock-pin slew | 150 ps at the typical corner | met, worst 74.7 ps | signoff clocks |
-| slew, capacitance, fanout | Liberty and SDC limits | met in every mode at every corner; closest at the slow corner u_regs/hold26621/X at 298.8 fF of 300 fF and an SRAM A_WEN pin at 0.534 ns of 0.595 ns | signoff electrical |
+| capture hold between domains | no negative slack | worst crossing +0.103 ns (cfg_clk to fhb_clk, fast); no pair of domains misses after the ECO | ECO capture report |
+| clock skew, insertion delay, three modes | 0.6 ns, 2.7 ns per domain | skew at most 0.586 ns (core_clk); insertion at most 2.101 ns in func and 2.338 ns in shift and capture (core_clk) | own check_clocks |
+| recovery and removal, reset arrival spread | met, 1.0 ns | recovery and removal met; spread at most 0.715 ns (core_clk) | signoff slack, own check_clocks |
+| core_clk to cfg_clk pin tolerance | 0.3 ns either way, both corners | core_clk may be up to 0.360 ns later and 0.578 ns earlier than cfg_clk at the fast corner (1.244 and 1.456 ns at the slow one) | own check_clock_pair |
+| clock-pin slew | 150 ps at the typical corner | met, worst 73.8 ps | signoff clocks |
+| slew, capacitance, fanout | Liberty and SDC limits | met in every mode at every corner; closest at the slow corner u_regs/place17471/X at 299.6 fF of 300 fF and an SRAM A_ADDR pin at 0.480 ns of 0.595 ns | signoff electrical |
 | detailed routing, antennas, DRC, LVS | no violation | 0 router violations, antennas pass, main DRC rules clean (extra rules not run), LVS passes | signoff routing, antenna, drc, lvs |
-| static IR drop | 2.5% per rail | 1.82 mV (0.152%) VDD, 2.70 mV (0.225%) VSS at 89.36 mW | signoff ir |
+| antenna rules with the SRAMs' own layout | no gate over the rule | no gate above 220, and none of the SRAMs' gates over 200; one register file gate (u_regs/place19261, a buf_1) at 200.3 on Metal3 stands under the allowance of 220 |  own antenna check on the final GDS |
+| static IR drop | 2.5% per rail | 1.88 mV (0.157%) VDD, 2.62 mV (0.218%) VSS at 89.67 mW | signoff ir |
 | four-state reset check | no unknown control output after reset | passes | own xcheck on the final netlist |
 
 ## Worst paths
 
-These are the worst path of each kind in the sign-off timing of release
-1.2, with the signoff command's extracted parasitics and 5% OCV. The worst
-capture hold between two domains is from the ECO stage's report by pair of
-domains, with the flow's extraction.
+These are the worst path of each kind in the sign-off timing of the final
+layout of commit ca51397, with the signoff command's extracted parasitics and
+5% OCV. The worst setup path of cfg_clk is from the flow's extraction of the
+same layout, and the worst capture hold between two domains from the ECO
+stage's report by pair of domains.
 
 | check | mode, corner | slack (ns) | from | to |
 |---|---|---|---|---|
-| setup | func, slow | +0.409 | u_rate_loop/s1_freq[1] | u_rate_loop/g_route[1].rd[3] |
-| setup, cfg_clk | func, slow | +0.478 | axi_awaddr[4] | u_regs/g_gain[2].u_gate_low (clock gate enable) |
-| hold | func, fast | +0.101 | u_rate_loop/write_count[26] | u_rate_loop/g_route[7].rd[0] |
-| hold | shift, fast | +0.034 | fha_data[25] | u_fh_rx_a/port_data[25] |
-| hold | capture, fast | +0.034 | fha_data[25] | u_fh_rx_a/port_data[25] |
-| hold between domains (ECO report) | capture, fast | +0.106 | cfg_clk | fhb_clk |
+| setup | func, slow | +0.307 | u_rate_loop/s1_freq[1] | u_rate_loop/rd_addr[43] |
+| setup, cfg_clk (flow extraction) | func, slow | +0.528 | axi_araddr[4] | u_regs/rdata_reg[10] |
+| hold | func, fast | +0.093 | u_rate_loop/s3_integ[7] | u_rate_loop/g_route[6].integ[30] (scan input) |
+| hold | shift, fast | +0.093 | u_rate_loop/s3_integ[7] | u_rate_loop/g_route[6].integ[30] (scan input) |
+| hold | capture, fast | +0.093 | u_rate_loop/s3_integ[7] | u_rate_loop/g_route[6].integ[30] (scan input) |
+| hold between domains (ECO report) | capture, fast | +0.103 | cfg_clk | fhb_clk |
 | output hold | func, fast | +0.118 | u_air_tx/data_out[26] | tdm_data[26] |
-| recovery | func, slow | +3.958 | u_reset_ctrl/core_replica_2 | u_route_fifo_0/rd_valid |
-| removal | func, fast | +0.370 | u_reset_ctrl/u_reset_sync_watch_fhb/stage2 | u_monitor_fhb/toggle |
+| recovery | func, slow | +3.801 | u_reset_ctrl/core_replica_2 | u_route_fifo_0/rd_valid |
+| removal | func, fast | +0.270 | u_reset_ctrl/u_reset_sync_fhb/stage2 | u_fh_rx_b/enable_delay[2] |
 
-The worst setup path is the rate loop's phase update in cycle S + 1, from the
-selected frequency word through the 32-bit add and its carry to route 1's
-read pointer. The Farrow's multiplier paths into
-u_farrow/g_part[1].g_step[0].low[13] to low[16] would be worse, but the ECO
-delays those flops' clocks by one delay cell each (doc/plan.rst, ECO on the
-routed layout). The worst hold in the test modes is a fronthaul input at the
-tester's budget of 0 ns.
+The worst setup paths are the rate loop's phase update in cycle S + 1, from
+the selected frequency word through the 32-bit add and its carry and the 8:1
+select to the SRAM read address registers and the routes' read pointers. One
+endpoint is under the 0.376 ns goal: with the flow's extraction rd_addr[43]
+has +0.31 ns and the next, rd_addr[47], +0.40 ns. The ECO delays the clocks of four Farrow, four rate loop
+read address and three crossbar flops by one delay cell each (doc/plan.rst,
+ECO on the routed layout).
 
 ## What is closed and what is open
 
@@ -114,9 +124,9 @@ size, the top-level testbench, coverage in CI, the constraints for the func,
 shift and capture modes, scan stitching with its chain check, flush and capture
 simulations, capture hold between the domains, the clock, reset and
 scan enable trees, the floorplan with its channel through the middle SRAM rows,
-the read side at the SRAMs (every read register within 50 um of its pin, no
-clock net over 0.13 ns of slew after the tree stage, and the 0.376 ns setup
-margin),
+the read side at the SRAMs (every read register within 50 um of its pin and
+no clock net over 0.13 ns of slew after the tree stage), the antenna diodes
+at the SRAM pins with our antenna check on the final GDS,
 wire parasitics fitted to the extraction, the flow to GDS, the ECO stage on the
 routed layout (`make eco`), the hand-off views (`make views`) and the
 integration notes (doc/integration.rst), and `make signoff`, which rebuilds
@@ -154,15 +164,35 @@ Open:
   at the smallest accepted interpolator order (doc/plan.rst, Sizing).
 - The ECO's retry after a detailed-route stop on a pin without access
   (DRT-1231) has never run.
+- The setup goal of 0.376 ns in func at the slow corner is missed by one
+  endpoint, u_rate_loop/rd_addr[43] at +0.307 ns (signoff/pending), on the
+  rate loop's one-cycle phase update of requirement 7. Three ECO variants
+  after the SRAM pin diodes ended at +0.280, +0.271 and +0.307 ns
+  (runs/antenna-1.rst).
 - The ECO estimates the nets that it changes with the fitted wire values a
   quarter higher, which makes setup safer and hold less so on those nets.
-  Shift and capture hold at the fast corner end at +0.034 ns on a
-  fronthaul input (fha_data[25]), against +0.101 ns on the layout of
-  4359b5b, and the hold repair's 0.1 ns margin is not kept there.
-- The ECO delays the clock of seven Farrow flops by a delay cell each
+  Hold at the fast corner ends at +0.093 ns in every mode
+  (u_rate_loop/s3_integ[7] into the scan input of g_route[6].integ[30]),
+  under the hold repair's 0.1 ns margin.
+- The ECO delays the clock of eleven flops (four in the Farrow, four rate
+  loop read address registers and three in the crossbar) by a delay cell each
   (useful skew, doc/plan.rst, ECO on the routed layout). Their paths and
   hold are timed like any other, but the tree stage does not know them, so a
-  new tree needs the ECO again.
+  new tree needs the ECO again. They bring core_clk's skew to 0.586 ns,
+  against the 0.6 ns limit.
+- The link clock muxes drive their trees' roots in the bands from the north
+  edge, and only the ECO buffers them (a buf_16 beside each). The tree stage
+  does not, so its insertion figures for fha_clk and fhb_clk are later than
+  the final layout's.
+- Our antenna check allows cumulative metal ratios up to 220 against the
+  rule's 200 with its strict copy of the deck, and one gate of the final
+  layout stands there (u_regs/place19261 at 200.3 on Metal3), where
+  check_antennas finds nothing. The check was seen to fail on its own small
+  cells (tests/cases/antenna_plate.py) but has not been run on the layout of
+  e9b631d, whose two faults it was made for.
+- Reset values are read only after the power-on reset. A LOSS_COUNT that
+  keeps its count through a later rst_n pulse passes every bench run
+  (tb/README.rst).
 - The scan capture simulation compares one pattern through one capture
   cycle, without timing, and leaves out the 256 SRAM read registers (they
   capture the SRAM's last read, which no chain sets) and the first stages of
@@ -179,8 +209,8 @@ Open:
 | constraints/ | SDC for the func, shift and capture modes |
 | flow/ | ORFS settings, the project's hooks and the ECO stage; flow/checks/ the floorplan, clock and view checks |
 | signoff/ | the sign-off configuration, its locked limits and the supply feed points |
-| views/ | the abstract LEF and the slow and fast Liberty models of release 1.2, written by `make views` |
-| tests/ | the scan flush, scan capture and four-state reset simulations, and inputs that the checks were seen to fail on |
+| views/ | the abstract LEF and the slow and fast Liberty models of the final layout of commit ca51397, written by `make views` |
+| tests/ | the scan flush, scan capture and four-state reset simulations, the antenna check, and inputs that the checks were seen to fail on |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run records and the runs table (runs/runs.rst) |
 
@@ -190,6 +220,12 @@ The project needs the machine's `signoff` command (version 1.6d), which is the
 project's sign-off, and OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys,
 Verilator, Icarus Verilog and KLayout, with the IHP SG13G2 kit in
 `$PDK_ROOT/ihp-sg13g2`. Nothing from the kit is copied into the repository.
+The command's antenna check is check_antennas on the routed database, which
+sees of an SRAM only what its abstract states and none of the macro's own
+wiring behind each pin. Our antenna check (`make check-antenna`,
+tests/antenna) stands in for that part. It runs a copy of the kit's antenna
+deck, made at run time, on the final GDS with the SRAMs' layout, counting a
+driver or diode only from the metal that joins it.
 The congestion maps of the run records need Debian's xvfb, because OpenROAD
 writes its routing heat map only with the GUI (flow/congestion_dump.tcl); no
 make target or CI step uses it.
@@ -202,9 +238,9 @@ make target or CI step uses it.
 
 It runs `signoff run signoff/vyborg_crx.toml --only lock,design,bench,mutants,coverage`,
 then synthesis, floorplan, scan stitching and global placement, the floorplan
-and scan chain check and `signoff run --early` on the placed database (14
-minutes 56 seconds on 2 threads for c18fd4a, beside a 14-thread ECO run, run by
-`.ci/run` with an empty environment). Single stages are `make synth`,
+and scan chain check and `signoff run --early` on the placed database
+(about 7.5 minutes on 8 threads for 3103e64, beside a 14-thread antenna
+check, run by `.ci/run` with an empty environment). Single stages are `make synth`,
 `make floorplan`, `make place`, `make check-floorplan`, `make early` and
 `make function`.
 
@@ -225,8 +261,9 @@ skew, insertion delay and reset release spread in the three modes (`make
 check-clocks`), the core_clk and cfg_clk pin tolerance at both corners
 (`make check-clock-pair`), the four-state reset simulation of the final
 netlist (`make xcheck`), the scan flush through every chain (`make
-scan-flush`) and the scan capture simulation on the stitched placement and the
-final netlist (`make scan-capture`).
+scan-flush`), the scan capture simulation on the stitched placement and the
+final netlist (`make scan-capture`) and the antenna rules on the final GDS
+with the SRAMs' layout (`make check-antenna`, about half an hour).
 `FINAL_VARIANT=base` points sign-off, views and checks at the layout before
 the ECO. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
