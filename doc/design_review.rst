@@ -324,8 +324,10 @@ placement runs of that change.
        wire values and repairs twice, since with the fitted values its
        repair to 0.45 ns ended at -0.25 ns once routed (runs/eco-2.rst).
      - signoff goal setup_slack_func_slow_1p08V_125C_ns of at least 0.376,
-       met at +0.409 ns in release 1.2; runs/read-side-1.rst,
-       runs/eco-2.rst, runs/release-1.2.rst
+       met at +0.409 ns in release 1.2 and missed at +0.307 ns on the layout
+       of ca51397 with the SRAM pin diodes (signoff/pending);
+       runs/read-side-1.rst, runs/eco-2.rst, runs/release-1.2.rst,
+       runs/antenna-1.rst
    * - 32
      - The clock slew target named an SDC limit that the constraints do not
        set. The 150 ps clock pin limit is the signoff command's, at the
